@@ -67,6 +67,10 @@ export POST_GLOBAL_PLACE_TCL = $(RDIR_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(RDIR_FLOW)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(RDIR_FLOW)/connect.tcl
 export PRE_DETAIL_PLACE_TCL = $(RDIR_FLOW)/detail_place.tcl
+# One site of room on each side of every cell at legalization, for pin access on M1 and M2: run r11's first
+# detailed-route pass left 8,748 end-of-line keep-out violations on M2 alone. Logic takes about 30% of the
+# room beside the macros, so the padding costs no core area.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # CLOCK TREE
 # An SLVT BUFx12 tree with leaf clusters of up to 24 sinks within 60 um: the LVT tree with the default clusters
@@ -82,3 +86,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(RDIR_FLOW)/global_route.tcl
+
+# DETAILED ROUTE
+# Violations the router leaves after 40 passes go to the scripted ECO stage on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 40

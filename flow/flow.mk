@@ -4,7 +4,7 @@ SHELL := /usr/bin/env bash
 
 RDIR_ROOT ?= $(abspath $(dir $(FLOW_MK))..)
 FLOW_BUILD ?= $(RDIR_ROOT)/build/flow
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= main
 NUM_CORES ?= 8
 
 # DFFHQx4 and DFFLQx4 have no scan twin with the same outputs, and every flop must become a scan flop.

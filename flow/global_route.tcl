@@ -1,6 +1,18 @@
+# LAYER CAPACITY
+# Run r11 routed globally with the platform's 25% derate on every layer: M2 read 28% used, yet the detailed
+# router's first pass left 28,238 violations, two thirds of them on M2 (end-of-line keep-out, shorts) where
+# the cells' pins are reached, and needed 57 minutes. M2 and M3 are derated further, so that global routing
+# moves wires up and leaves them to pin access. Set here, not in the floorplan, so the placer's
+# routability model keeps the platform's figures.
+foreach {layer adjustment} {M2 0.55 M3 0.40 M4 0.30 M5 0.25 M6 0.25 M7 0.25} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # ECO TRACKS
 # The ECO's 74 LLC nets run down channels 0 and 1, 37 to a channel. Those channels are the partial placement
-# blockages of flow/macros.tcl; their M6 and M7 capacity is lowered by 37 tracks each, so the base leaves them free.
+# blockages of flow/macros.tcl; their vertical M7 capacity is lowered by 37 tracks each, so the base leaves
+# them free. M6 is left alone: in run r11 its region adjustment met gcells of no capacity and wrapped them
+# round to 65,535 tracks (GRT-0113, M6 reported with -17.79% of derate).
 set block [ord::get_db_block]
 set eco_tracks 37
 foreach blockage [$block getBlockages] {
@@ -8,7 +20,6 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-  foreach {layer pitch span} [list M7 0.064 [ord::dbu_to_microns [$box getDX]] M6 0.064 [ord::dbu_to_microns [$box getDY]]] {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment [expr {min(0.9, $eco_tracks * $pitch / $span)}]
-  }
+  set span [ord::dbu_to_microns [$box getDX]]
+  set_global_routing_region_adjustment $region -layer M7 -adjustment [expr {min(0.9, $eco_tracks * 0.064 / $span)}]
 }

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/rdir/pwt24/1_2_yosys.v"
-odb = "build/flow/results/asap7/rdir/pwt24/6_final.odb"
-gds = "build/flow/results/asap7/rdir/pwt24/6_final.gds"
+synth = "build/flow/results/asap7/rdir/main/1_2_yosys.v"
+odb = "build/flow/results/asap7/rdir/main/6_final.odb"
+gds = "build/flow/results/asap7/rdir/main/6_final.gds"
 
 [[mode]]
 name = "func"

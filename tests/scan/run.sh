@@ -2,7 +2,7 @@
 cd "$(dirname "$0")/../.." || exit 2
 out=build/scan
 mkdir -p "$out"
-variant=${FLOW_VARIANT:-pwt24}
+variant=${FLOW_VARIANT:-main}
 results=build/flow/results/asap7/rdir/$variant
 order=${SCAN_ORDER:-build/flow/reports/asap7/rdir/$variant/scan_chains.tsv}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
