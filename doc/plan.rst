@@ -293,21 +293,30 @@ The macros take 8 x (16.72 x 84) + 4 x (16.72 x 42) = 11,236 + 2,809 =
      - 42,394
      - 252.2 x 168.1
 
-The outline is set from the synthesis at ``PWT_ENTRIES`` = 24, counting each
-flop at the area of its scan twin because the core holds the scan netlist
-(run r08). It is fixed at RTL freeze.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``078df3e``, the last commit that changes
+``rtl/``. Later RTL changes need a reason from a report, a review or a failing
+test, and are listed here with it. The outline is set from the frozen RTL's
+synthesis at ``PWT_ENTRIES`` = 24 (run r13), counting each flop at the area of
+its scan twin because the core holds the scan netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - synthesized cell area
-     - 6,742.0 um2 (50,163 cells), plus 678.6 um2 for the scan twins
+   * - synthesized cells
+     - 50,080 cells, 6,716.5 um2, plus 667.5 um2 for the scan twins (7,384.0 um2)
+   * - macros
+     - 14,044.8 um2
    * - core width x height, area
-     - 248.832 x 165.780 um, 41,252 um2 (52.04% starting utilization)
-   * - die width x height
-     - 253.152 x 170.100 um
+     - 248.616 x 165.780 um, 41,215.5 um2 (51.99% starting utilization)
+   * - die width x height, area
+     - 252.936 x 170.100 um, 43,024.4 um2
+
+The die adds a 2.16 um ring (eight rows) round the core on every side.
 
 Directory comb
 ~~~~~~~~~~~~~~
