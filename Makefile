@@ -4,7 +4,8 @@ export TMPDIR := /tmp
 CONFIG := signoff/rdir.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: ci ci-flow bench model-test xcheck model layout-picture vt-check vt-check-case scan-sim scan-sim-case
+.PHONY: ci ci-flow bench model-test xcheck model layout-picture vt-check vt-check-case scan-sim scan-sim-case \
+        signoff signoff-own bumps
 
 # CI
 ci:
@@ -23,7 +24,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 
 model-test:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_stages.py
 
 xcheck:
 	bash tests/xcheck/run.sh
@@ -60,8 +61,36 @@ layout-picture:
 	    openroad -no_init -gui flow/picture.tcl > build/layout_picture.log 2>&1
 	convert build/layout_full.png -resize 600x -colors 16 PNG8:doc/layout.png
 
+# SIGN-OFF
+# The flow from synthesis to GDS, the hand-off views, every sign-off check in both modes at both corners, and the
+# own checks on the final database. Each step runs even when an earlier one failed; the target fails if any did.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
+FINAL_ODB = $(RESULTS)/6_final.odb
+
+signoff:
+	$(MAKE) final
+	status=0; \
+	$(MAKE) views bumps || status=1; \
+	$(SIGNOFF) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
+
+# IR feed points: the tile's bumps over the block's M9 straps
+bumps:
+	mkdir -p build/bumps
+	openroad -no_init -exit -python flow/bumps.py $(FINAL_ODB) --out build/bumps/rdir.bumps.toml
+
+signoff-own:
+	status=0; \
+	for check in xcheck scan-sim scan-sim-case clock-check clock-check-case vt-check vt-check-case \
+	             floorplan-check floorplan-check-case; do \
+	  $(MAKE) $$check CLOCK_ODB=$(FINAL_ODB) VT_ODB=$(FINAL_ODB) PLACED_ODB=$(FINAL_ODB) || { status=1; echo "OWN CHECK FAILED: $$check"; }; \
+	done; \
+	exit $$status
+
 # PROTOCOL MODELS (outside CI)
 model:
 	$(MAKE) -C model/murphi
 
 include flow/flow.mk
+include flow/views.mk

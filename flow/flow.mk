@@ -23,37 +23,49 @@ FLOORPLAN_MK = $(FLOW_BUILD)/floorplan-$(FLOW_VARIANT).mk
 # A Tcl script in an ORFS session of this design, with its libraries, corners and results
 run_tcl = $(ORFS) run RUN_SCRIPT=$(RDIR_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-.PHONY: synth floorplan place cts grt route final ci-place ir-early eco-room triage times picture early floorplan-check floorplan-check-case \
+.PHONY: synth floorplan place cts grt route final eco ci-place ir-early eco-room triage times picture early floorplan-check floorplan-check-case \
         clock-check clock-check-case
+
+include $(RDIR_ROOT)/flow/stages.mk
 
 # SYNTHESIS
 synth:
+	$(call stages,prepare)
 	$(ORFS) synth
 	$(PYTHON_EXE) $(RDIR_ROOT)/flow/floorplan.py --stat $(REPORTS)/synth_stat.txt --out $(FLOORPLAN_MK) --stale $(RESULTS)
+	$(call stages,record)
 
 # FLOORPLAN
 floorplan: synth
-	$(ORFS) floorplan
+	$(call orfs_stage,floorplan)
 
 # PLACEMENT
 place: floorplan
-	$(ORFS) place
+	$(call orfs_stage,place)
 	$(MAKE) -f $(FLOW_MK) triage
 
 # CLOCK TREE
 cts: place
-	$(ORFS) cts
+	$(call orfs_stage,cts)
 
 # ROUTING
 grt: cts
-	$(ORFS) grt
+	$(call orfs_stage,grt)
 
 route: grt
-	$(ORFS) route
+	$(call orfs_stage,route)
 
-# FILL, FINAL REPORT AND GDS
+# ECO, FINAL REPORT AND GDS
+# The ECO stage takes the routed database in place of the flow's density fill: timing repair with extracted
+# parasitics, and a new route of the nets it touched and of every net in a router marker.
 final: route
-	$(ORFS) finish
+	$(call stages,prepare)
+	test -s $(RESULTS)/6_final.gds || $(MAKE) -f $(FLOW_MK) eco
+	$(call stages,record)
+
+eco:
+	$(call run_tcl,eco)
+	$(ORFS) do-6_final.sdc do-6_report do-gds
 
 # Worst paths of the placed block, grouped by the units they start and end in
 triage:
@@ -72,6 +84,7 @@ picture:
 
 # CI: the flow through global placement, held to its constraints, macros and supplies
 ci-place: floorplan
+	$(call stages,prepare)
 	$(ORFS) 3_3_place_gp
 	$(call run_tcl,ci_check)
 

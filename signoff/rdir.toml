@@ -1,4 +1,4 @@
-include = "signoff/rdir.limits.toml"
+include = ["signoff/rdir.limits.toml", "signoff/rdir.bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -113,3 +113,8 @@ names = ["mesh_out_flit[69]", "mesh_out_flit[70]", "mesh_out_flit[71]", "mesh_ou
          "mesh_out_flit[89]", "mesh_out_flit[90]", "mesh_out_flit[91]", "mesh_out_flit[92]", "mesh_out_flit[93]",
          "mesh_out_flit[94]", "mesh_out_flit[95]"]
 reason = "outbound flits carry 0 in the request ID (bits 81 to 69) and reserved (bits 95 to 82) fields"
+
+# GENERATED VIEWS
+[[rebuilt]]
+committed = "signoff/rdir.bumps.toml"
+built = "build/bumps/rdir.bumps.toml"

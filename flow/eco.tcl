@@ -1,0 +1,70 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(RDIR_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# NETS AND PINS BEFORE
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+remove_fillers
+set before [net_pins $block]
+
+# TIMING REPAIR
+# Extracted parasitics of the routed block, the one RC model serving both corners
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement
+
+# NETS TO ROUTE AGAIN
+# Every net whose pins changed or moved, and every net in a marker that the router left
+set touched {}
+set after [net_pins $block]
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
+}
+set markers 0
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {![regexp {srcs:} $line]} continue
+  incr markers
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] { lappend touched $name }
+}
+close $report
+set rerouted 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+puts "ECO: $markers router markers, $rerouted nets routed again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
