@@ -14,7 +14,7 @@ proc net_pins {block} {
     set names {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]:[$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $names]
   }
@@ -26,7 +26,12 @@ set before [net_pins $block]
 
 # TIMING REPAIR
 # Extracted parasitics of the routed block, the one RC model serving both corners
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+read_spef $::env(OBJECTS_DIR)/eco.spef
+report_worst_slack -max
+report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -58,6 +63,9 @@ foreach name [lsort -unique $touched] {
 }
 puts "ECO: $markers router markers, $rerouted nets routed again"
 global_route -end_incremental
+
+report_worst_slack -max
+report_worst_slack -min
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \

@@ -3,8 +3,9 @@
 # router's first pass left 28,238 violations, two thirds of them on M2 (end-of-line keep-out, shorts) where
 # the cells' pins are reached, and needed 57 minutes. M2 and M3 are derated further, so that global routing
 # moves wires up and leaves them to pin access. Set here, not in the floorplan, so the placer's
-# routability model keeps the platform's figures.
-foreach {layer adjustment} {M2 0.55 M3 0.40 M4 0.30 M5 0.25 M6 0.25 M7 0.25} {
+# routability model keeps the platform's figures. With 0.55 on M2 and 0.30 on M4, two gcells of horizontal
+# overflow were left after repair in run r13, so the horizontal layers get a little more.
+foreach {layer adjustment} {M2 0.45 M3 0.40 M4 0.25 M5 0.25 M6 0.25 M7 0.25} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
