@@ -124,13 +124,20 @@ fakeram_256x128 and 1.8 mW per fakeram_256x64, 31.2 mW in all.
 Hand-off views
 --------------
 
-The Makefile builds these views for each revision (``rdir`` and
-``rdir_eco``) from a clean checkout. None is committed.
+``make views`` builds these views from the final routed database into
+``build/views/VARIANT/``. The LEF and Liberty views are also committed in
+``views/``, and sign-off holds them equal to a fresh build. GDS, netlist and
+SPEF are never committed.
 
-- GDS.
-- LEF abstract, with the keep-out left open on M1 to M7.
-- Liberty at the slow, typical and fast corners, each written in a separate
-  session from an SDC without ``set_driving_cell``.
-- Verilog netlist with the scan chains.
-- SPEF for each corner.
-- SDC for each mode (``func`` and ``shift``).
+- GDS (``6_final.gds`` in the flow's results).
+- LEF abstract ``rdir.lef``, with the keep-out left open on M1 to M7.
+- Liberty ``rdir_slow.lib``, ``rdir_typical.lib`` and ``rdir_fast.lib``, each
+  written in a session with only its own corner loaded and its own extraction
+  read, from the func constraints without ``set_driving_cell``. The arcs
+  carry the clock tree's insertion delay and no OCV derate, so the top applies
+  its own.
+- Verilog netlist ``rdir.v`` with the scan chains, without fill and tap cells.
+- SPEF ``rdir_slow.spef``, ``rdir_typical.spef`` and ``rdir_fast.spef``. The
+  platform has one set of extraction rules, so the three are equal.
+- SDC: ``rdir.sdc`` holds the func constraints as resolved on the final
+  layout. The shift constraints are ``constraints/shift.sdc`` as they stand.

@@ -118,3 +118,11 @@ reason = "outbound flits carry 0 in the request ID (bits 81 to 69) and reserved 
 [[rebuilt]]
 committed = "signoff/rdir.bumps.toml"
 built = "build/bumps/rdir.bumps.toml"
+
+[[rebuilt]]
+committed = "views/rdir.lef"
+built = "build/views/main/rdir.lef"
+
+[[rebuilt]]
+committed = "views/rdir_*.lib"
+built = "build/views/main/rdir_*.lib"
