@@ -33,6 +33,12 @@ read_spef $::env(OBJECTS_DIR)/eco.spef
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+
+# CLOCK INSERTION
+# 10 ps under the limit of 350 ps, for the difference between the flow's extraction and sign-off's
+set clock_target 340.0
+source $::env(RDIR_FLOW)/eco_clock.tcl
+
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
