@@ -39,6 +39,9 @@ global_route -start_incremental
 set clock_target 340.0
 source $::env(RDIR_FLOW)/eco_clock.tcl
 
+# The resizer stops with EST-0104 on parasitics read before a netlist edit, so repair works on placement
+# estimates, as the repair after the clock tree did
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -3,7 +3,6 @@
 # stages above it, becomes a BUFx16f. A falling-edge register counts from the falling edge. In run r13 the
 # latest sinks sat on a leaf net loaded to 50 fF by SRAM clock buffers and long wires, and the stronger
 # drivers took the insertion at SS from 355.4 to 341.5 ps with placement parasitics.
-set stronger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 proc latest_clock_sink {} {
   set latest ""
@@ -40,7 +39,7 @@ for {set round 0} {$round < 40} {incr round} {
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
     if {[[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_SL"} {
-      $driver swapMaster $stronger
+      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */BUFx16f_ASAP7_75t_SL] 0]
       set swapped [$driver getName]
     }
     set net [[$driver findITerm A] getNet]
