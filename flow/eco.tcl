@@ -55,13 +55,21 @@ dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
 }
 set markers 0
+set marker_nets {}
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 while {[gets $report line] >= 0} {
   if {![regexp {srcs:} $line]} continue
   incr markers
-  foreach {- name} [regexp -all -inline {net:(\S+)} $line] { lappend touched $name }
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] { lappend marker_nets $name }
 }
 close $report
+
+# Thousands of markers are a routing problem, not an ECO, so then their nets keep their wires
+if {$markers <= 500} {
+  lappend touched {*}$marker_nets
+} else {
+  puts "ECO: $markers router markers, too many to route again"
+}
 set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
