@@ -88,6 +88,6 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(RDIR_FLOW)/global_route.tcl
 
 # DETAILED ROUTE
-# One pass only, for a first full pass to GDS: in run r13 the router's first pass took 58 minutes on 8 threads
-# and left 24,560 violations, and its second pass needed 9 minutes for every tenth of the block.
+# Two passes (0 and 1), for a first full pass to GDS: in run r13 the router's first pass took 58 minutes on
+# 8 threads and left 24,560 violations, and its second pass needed 9 minutes for every tenth of the block.
 export DETAILED_ROUTE_END_ITERATION = 1
