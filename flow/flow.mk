@@ -57,10 +57,13 @@ route: grt
 
 # ECO, FINAL REPORT AND GDS
 # The ECO stage takes the routed database in place of the flow's density fill: timing repair with extracted
-# parasitics, and a new route of the nets it touched and of every net in a router marker.
+# parasitics, and a new route of the nets it touched and of every net in a router marker. ECO=0 leaves it out:
+# its detailed route walks the whole block again, which took over 45 minutes in run r13.
+ECO ?= 1
+
 final: route
 	$(call stages,prepare)
-	test -s $(RESULTS)/6_final.gds || $(MAKE) -f $(FLOW_MK) eco
+	test -s $(RESULTS)/6_final.gds || $(if $(filter 1,$(ECO)),$(MAKE) -f $(FLOW_MK) eco,$(ORFS) finish)
 	$(call stages,record)
 
 eco:

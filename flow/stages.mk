@@ -4,7 +4,7 @@ STAMPS = $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
 
 stages = $(PYTHON_EXE) $(RDIR_ROOT)/flow/stages.py $(1) --results $(RESULTS) --stamps $(STAMPS) --root $(RDIR_ROOT) \
          $(if $(RDIR_RTL),--rtl $(RDIR_RTL)) \
-         --setting NUM_CORES=$(NUM_CORES) --setting DONT_USE_CELLS="$(RDIR_DONT_USE)"
+         --setting NUM_CORES=$(NUM_CORES) --setting ECO=$(ECO) --setting DONT_USE_CELLS="$(RDIR_DONT_USE)"
 
 orfs_stage = $(call stages,prepare) && $(ORFS) $(1) && $(call stages,record)
 

@@ -73,7 +73,7 @@ SECTION_STAGES = {
 }
 
 # Settings on make's command line
-SETTING_STAGES = {"DONT_USE_CELLS": "synth", "NUM_CORES": "route"}
+SETTING_STAGES = {"DONT_USE_CELLS": "synth", "NUM_CORES": "route", "ECO": "finish"}
 
 # Scripts that flow/flow.mk runs itself: the outline after synthesis, and the ECO that writes 6_1_fill.odb
 FLOW_INPUTS = {"floorplan": ["flow/floorplan.py"], "finish": ["flow/eco.tcl"]}
