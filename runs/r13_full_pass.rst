@@ -74,3 +74,78 @@ extra iterations::
     M7              825210         29023            3.52%             0 /  0 /  0
 
 Repair after global routing mended 266 hold endpoints with 185 buffers.
+
+Detailed route
+--------------
+
+The router's first pass took 57 min 46 s on 8 threads (7 h 32 min of CPU,
+24.7 GB at its peak) and left 24,560 violations, against 28,238 in r11. Pin
+access now took 16 s, against 5 minutes in r11, but two thirds of the
+violations are still on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    370      0    382      0     61      0     26      0
+    EOL                  0   1202      0    185      0    282      0     42      0     17      0      1
+    Metal Spacing       94    484      0   1182      0    891      0    249      0     63      0     11
+    Recheck             13   3172      0   2145      0    830      0    290      0    133      0     31
+    Short                0   1541     47    408     19    695     49    244     12    133      9     17
+    eolKeepOut           0   6999      0    661      0   1291      0    201      0     75      0      3
+
+The second pass covered a tenth of the block every 9 minutes, so the two
+passes alone would have taken about 2 h 30 min, and the run was stopped. For
+this first pass to GDS, detailed routing is bounded to two passes
+(``DETAILED_ROUTE_END_ITERATION = 1``) and ran again on 14 threads, with
+nothing else running. The first pass then took 35 min 54 s and gave the same
+24,560 violations, and the second pass took 50 minutes and left 4,472::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    118      0     83      0      7      0      7
+    EOL                  0    276      0     57      0     91      0     12      0      0      0
+    Metal Spacing       37    101      0    603      0    196      0     32      0      3      0
+    Recheck             10    262      0    183      0     19      0      0      0      0      0
+    Short                0    179      6    127      0    124      1     13      0      1      0
+    eolKeepOut           0   1269      0    195      0    399      0     60      0      0      0
+
+Counted in 25 um squares of the die (x to the right, y upwards), the markers
+crowd into the logic north of the comb and west of the replica tag group,
+where the PWT, the inbound queues and the directory control sit; the comb's
+channels and the east side are nearly clean::
+
+     150     1     0     1    19   111   190     0     0     0
+     125    12   131   366   585   135   136    10    18     2
+     100     5   103   158   626   618   202   152    67    45
+      75     2    21    28   137   135    81    96    59    23
+      50     8    25     6    21     4    45     4    13     0
+      25     1     7     5     3     3    18    10    11     0
+       0     0     0     2     8     1     2     0     0     0
+             0    25    50    75   100   125   150   175   200
+
+Global routing reads every layer under 37% used, so the cause is local: cell
+density and pin access in that region, where the placer packs the logic to
+its target density of 0.60 while the block as a whole has about 30% of the
+room beside the macros in cells. The derates and the one-site padding of
+this run did not remove it. The next run should spread that logic (a lower
+placement density, or padding in that region) and give the router its full
+number of passes.
+
+ECO stage
+---------
+
+The ECO stage (``flow/eco.tcl``) read the routed database with the flow's own
+extraction. It measured the clock insertion at SS at 368.1 ps, 12.7 ps more
+than the placement estimate, and upsized eleven clock buffers, which brought
+the latest sink to 350.2 ps before the last two swaps, on the root of a PWT
+entry's gated tree, made it 354.2 ps again::
+
+    ECO clock: latest dir_ctrl.g_pair[1].way_pair.macro_ce[0]$_SDFF_NP0_/CLK at 368.1 ps
+    ECO clock: latest pwt.g_entry[15].entry_line[38]$_DFF_P_/CLK at 350.2 ps
+    ECO clock: latest pwt.g_entry[15].entry_line[38]$_DFF_P_/CLK at 354.2 ps
+    ECO clock: no BUFx12 left on the path to pwt.g_entry[15].entry_line[38]$_DFF_P_/CLK
+
+The script keeps a swap that made things worse; it should undo it. Repair
+then added 8 hold buffers. With 4,472 markers the stage left the router's
+nets alone and marked 78 changed nets for a new route. Its detailed route
+then walked the whole block again, 4 min 30 s for each tenth with the
+router's markers still in it, and was stopped, so none of the ECO's changes
+reached the layout. The final stage ran without it (``ECO=0``): the stock
+flow's fill step, final report and GDS on the routed database.
