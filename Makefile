@@ -57,7 +57,7 @@ scan-sim-case:
 LAYOUT_ODB ?= build/flow/results/asap7/rdir/$(FLOW_VARIANT)/3_place.odb
 
 layout-picture:
-	PICTURE_PIXELS=1200 PICTURE_ODB=$(LAYOUT_ODB) PICTURE_PNG=build/layout_full.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_PIXELS=1200 $(if $(filter %6_final.odb,$(LAYOUT_ODB)),PICTURE_ROUTED=1) PICTURE_ODB=$(LAYOUT_ODB) PICTURE_PNG=build/layout_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -gui flow/picture.tcl > build/layout_picture.log 2>&1
 	convert build/layout_full.png -resize 600x -colors 16 PNG8:doc/layout.png
 

@@ -5,6 +5,10 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Blockages/*" visible true
+# A routed block is shown without its fill cells, which would hide the logic
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
