@@ -17,7 +17,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+  # Extracted parasitics reach the timer only through a SPEF: without it the wires read as ideal, and the
+  # tree of run r13 showed 219.7 ps at SS where it has about 370
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/clock_skew_$clock_corner.spef
+  read_spef $::env(OBJECTS_DIR)/clock_skew_$clock_corner.spef
 } else {
   estimate_parasitics -placement
 }
