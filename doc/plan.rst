@@ -656,6 +656,8 @@ size.
      - 54,721
    * - cells after global-route repair (run r11)
      - 55,634
+   * - frozen RTL at placement and after the tree, chains stitched again by clock leaf (run r13)
+     - 49,372 and 51,730 logic cells
 
 The block stays 1,494 placed cells under the planned 50,000 at the largest
 legal table, so the planned size is corrected to about 48,500 placed cells

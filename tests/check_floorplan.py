@@ -103,13 +103,16 @@ def check_keepout(block, um):
 
 
 def wire_boxes(wire):
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    shape = odb.dbShape()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
     boxes = []
-    while decoder.next(shape):
-        if not shape.isVia() and re.fullmatch(r"M[1-7]", shape.getTechLayer().getName()):
-            boxes.append(shape.getBox())
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if not shape.isVia() and re.fullmatch(r"M[1-7]", shape.getTechLayer().getName()):
+                boxes.append(shape.getBox())
     return boxes
 
 

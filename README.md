@@ -6,42 +6,53 @@ placed 64 times. It keeps the holder list (up to four slice pointers and an
 overflow bit) of every read-only line that other slices replicate, invalidates
 all replicas before a write is granted, and keeps the tags of the replicas that
 this slice holds for other homes. It is built flat in ASAP7 at 850 MHz at the
-SS corner (0.63 V, 100 C): about 48,500 placed cells and 12 SRAM macros.
+SS corner (0.63 V, 100 C): about 50,000 placed cells and 12 SRAM macros.
 
-![Placed block: the directory comb of four way-pair columns along the south
+![Routed block: the directory comb of four way-pair columns along the south
 edge, the replica tag group in the north-east corner, the keep-out in the
 south-east corner](doc/layout.png)
 
-The picture is the placement of run r08 (commit 43f06ea), rendered by
-`make layout-picture FLOW_VARIANT=pwt24`.
+The picture is the final layout of run r13, rendered by `make layout-picture
+LAYOUT_ODB=build/flow/results/asap7/rdir/main/6_final.odb`.
 
-**Status: not signed off.** The block is placed at full size and meets setup
-at the slow corner within the placement goal, and it is globally routed with
-no overflow. Clock insertion at SS, detailed routing, GDS and the full
-sign-off run are open (see below and `signoff/pending`).
+**Status: not signed off.** Run r13 took the frozen RTL from synthesis
+through the clock tree and two bounded detailed-route passes to GDS, and
+`make signoff` ran every sign-off check in both modes at both corners: 21
+checks pass, and routing, DRC, LVS, setup slack, slew, clock slew, IR drop
+and the RTL comparison are open, each with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, with 5% OCV and 35 ps uncertainty | 1.176 ns | placement WNS -2.6 ps, TNS -0.006 ns (3 endpoints) | r08, commit 43f06ea |
-| directory request interval | at most 2.0 cycles | 2.00 | bench `workload`, commit aab50e3 |
-| fast-path write latency | at most 8 cycles | 8 | bench `latency`, commit aab50e3 |
-| placed cells | about 50,000 | 48,506 logic cells at placement (3% under, at the largest legal PWT); 54,721 after the clock tree and hold repair | r08, r10 |
-| starting utilization, outline | 52%, 1.5:1 | 52.04%, core 248.832 x 165.780 um | r08 |
-| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | 365.5 ps (missed), 67.1 ps at SS; fast and typical pass | r10 |
-| global route overflow | none | 0, setup +0.4 ps and hold +9.6 ps after repair; detailed route not finished (28,238 violations after its first pass) | r11 |
-| static IR drop per rail (block share 1.5% of 2%) | 2% | 0.70% VDD, 0.74% VSS, early estimate on the placement | r05 |
-| SLVT share of cells | at most 35% | 6.7% of placed cells (`make vt-check`) | r08 |
-| keep-out, pin edges, macro orientation, layers | plan | pass (`make floorplan-check`) | r08 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff --only mutants`, commit aab50e3 |
-| coverage | 90% lines and branches | 100% of lines, 99.5% of branches (399 of 401) | `signoff --only coverage`, commit 1b9e48c |
-| sign-off | SIGNOFF PASS | not run: no routed database yet | |
+| core clock at SS, with 5% OCV and 35 ps uncertainty | 1.176 ns | setup WNS -100.7 ps on 36 endpoints (scan_in ports to chain heads; worst logic path -36.5 ps); hold +3.8 ps | r13, sign-off |
+| directory request interval | at most 2.0 cycles | 2.00 | r13, sign-off bench |
+| fast-path write latency | at most 8 cycles | 8 | r13, sign-off bench |
+| placed cells | about 50,000 | 49,372 logic cells at placement, 51,730 after the clock tree | r13 |
+| starting utilization, outline | 52%, 1.5:1 | 51.99%, core 248.616 x 165.780 um | r13 |
+| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 368.1 ps and 88.3 ps (missed); TT 285.2 and 72.6; FF 241.5 and 64.8 | r13, routed (`clock-check`) |
+| routing | no violation | 4,472 router markers after two passes; 211 shorts in LVS | r13 |
+| static IR drop per rail, at the tile's bumps | 2% | 2.21% VDD, 2.03% VSS (missed) | r13, sign-off |
+| power at SS | | 72.0 mW | r13, sign-off |
+| SLVT share of cells | at most 35% | 10.4% of 52,150 cells | r13, final (`vt-check`) |
+| scan shift, eight chains | every chain | passes on the final netlist | r13 (`scan-sim`) |
+| mutants caught | 26 of 30, 14 of 20 control | MUTANTS_TBD | r13, sign-off |
+| coverage | 90% lines and branches | COVERAGE_TBD | r13, sign-off |
+| sign-off | SIGNOFF PASS | VERDICT_TBD | r13 |
 
-Figures come from the run records in `runs/` (one table in `runs/runs.csv`)
-and from `signoff run` reports. The SRAM models are the kit's abstract fakeram
-views with a typical timing view only, so every figure that depends on SRAM
-timing is an estimate.
+Figures come from the run records in `runs/` (one table in `runs/runs.csv`,
+sign-off figures in `runs/signoff.csv`) and from `signoff run` reports. The
+SRAM models are the kit's abstract fakeram views with a typical timing view
+only, so every figure that depends on SRAM timing is an estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit `078df3e`. Its synthesis (run r13) gives 50,080
+cells and 6,716.5 um2, 7,384.0 um2 with the scan twins. At 52% starting
+utilization and 1.5:1 the core is 248.616 x 165.780 um (41,215.5 um2, 51.99%)
+and the die 252.936 x 170.100 um (43,024.4 um2). Later RTL changes need a
+reason from a report, a review or a failing test (see the plan, RTL freeze).
+Line and branch coverage runs in CI.
 
 ## What is in the repository
 
@@ -50,17 +61,18 @@ timing is an estimate.
 | `rtl/` | SystemVerilog RTL, one module per file, top module `rdir` |
 | `tb/` | self-checking top-level testbench (twelve runs) and the project's own macro models |
 | `model/` | Python reference model and the two Murphi protocol models (`model/murphi/`) |
-| `tests/` | reference model tests, the four-state run, the floorplan and scan check, and their cases |
+| `tests/` | reference model and stage stamp tests, the four-state run, the scan shift simulation, the floorplan, scan and SLVT checks, and their cases |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
-| `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, floorplan generation and timing triage |
-| `signoff/` | sign-off configuration (`rdir.toml`), the locked limits and the pending list |
+| `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, the ECO stage, view scripts, floorplan generation, stage stamps and timing triage |
+| `signoff/` | sign-off configuration (`rdir.toml`), the locked limits, the bump feed points (generated) and the pending list |
+| `views/` | LEF and Liberty views for chip integration (generated by `make views-commit`) |
 | `doc/` | plan, interface specification, design review, protocol models, integration notes |
 | `runs/` | run table and records |
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, OpenROAD with
-OpenROAD-flow-scripts (`FLOW_HOME`) and its ASAP7 platform, Yosys with
+OpenROAD-flow-scripts (`FLOW_HOME`) and its ASAP7 platform, KLayout, Yosys with
 `read_slang`, Verilator, Icarus Verilog, Python 3 with pytest, and, outside CI,
 the Debian package `rumur` for `make model` and ImageMagick for the README
 picture. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
@@ -72,11 +84,23 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/rdir.toml --only lock,design,bench,mutants,coverage`, the
-reference model tests, the four-state run, the flow through global placement
-with its checks for unconstrained endpoints, unmatched constraints, illegal
-macros and unconnected supplies, `signoff run --early` on the placed
-database, the floorplan and scan check and the SLVT share check, each with
-the damaged case that it must fail.
+reference model and stage stamp tests, the four-state run, the flow through
+global placement with its checks for unconstrained endpoints, unmatched
+constraints, illegal macros and unconnected supplies, `signoff run --early` on
+the placed database, the floorplan and scan check and the SLVT share check,
+each with the damaged case that it must fail.
+
+The sign-off command, from a clean checkout:
+
+    make signoff RECORD=1
+
+It runs the flow from synthesis to GDS, with the ECO stage on the routed
+database, writes the hand-off views and the bump feed points, runs
+`signoff run signoff/rdir.toml` with every check in both modes at both
+corners, and then the own checks on the final database: the four-state run,
+the scan shift simulation, insertion delay and skew at every corner, the SLVT
+share, and the floorplan and scan check with the starting utilization, each
+with its damaged case. It takes about three hours on 14 threads.
 
 Other targets:
 
@@ -84,26 +108,60 @@ Other targets:
 |---|---|
 | `make model` | both Murphi models (about 6 minutes; outside CI) |
 | `make -f flow/flow.mk place` | synthesis, floorplan and placement into `build/flow/` |
-| `make -f flow/flow.mk cts`, `grt`, `route`, `final` | the later flow stages |
+| `make -f flow/flow.mk cts`, `grt`, `route`, `final` | the later flow stages; `final` ends with the ECO stage, final report and GDS |
+| `make -f flow/flow.mk stages` | which stages the next flow target keeps and which it redoes |
 | `make -f flow/flow.mk triage` | worst paths grouped by unit |
 | `make -f flow/flow.mk clock-check` | insertion delay and skew at every corner |
+| `make views`, `make views-commit` | the hand-off views, and their copy into `views/` |
 | `make scan-sim`, `make vt-check` | scan shift through every chain, SLVT share |
 
-`build/` holds every built file and is never committed.
+A flow stage is redone when the content of its inputs changes (RTL,
+constraints, the settings of `flow/config.mk` by section, its hook scripts,
+the thread count for routing), not when their dates do, so a new checkout
+keeps the results under `build/`. `build/` holds every built file and is
+never committed.
+
+## Hand-off views
+
+`make views` builds the views for chip integration from the flow's final
+routed database into `build/views/VARIANT/`. `make views-commit` copies the
+LEF and Liberty views to `views/`, where sign-off holds them equal to a fresh
+build. Netlist, SPEF, SDC and GDS are never committed.
+
+| view | file | how it is made |
+|---|---|---|
+| LEF abstract | `rdir.lef` | `write_abstract_lef -bloat_occupied_layers`, with the keep-out left open on M1 to M7 |
+| Liberty, SS, TT, FF | `rdir_slow.lib`, `rdir_typical.lib`, `rdir_fast.lib` | `write_timing_model`, one OpenROAD session per corner |
+| netlist | `rdir.v` | `write_verilog`, without fill, tap and decap cells |
+| parasitics | `rdir_slow.spef`, `rdir_typical.spef`, `rdir_fast.spef` | OpenRCX with the platform's rules, which have one corner |
+| constraints | `rdir.sdc` | `constraints/func.sdc` read on the final layout, written by `write_sdc` |
+| layout | `6_final.gds` in the flow's results | `make -f flow/flow.mk final` |
+
+Each Liberty view is written with only its own corner loaded, its own SPEF
+read and the clocks propagated, so its arcs carry the clock tree's insertion
+delay. The constraints are read without `set_driving_cell`, because
+`write_timing_model` counts the clock port's driver into every arc.
 
 ## Open items
 
-- Clock tree: insertion at SS is 15.5 ps over its limit (r10).
-- Scan: the eight chains shift as stitched on the clock-tree netlist of r10
-  (`make scan-sim FLOW_VARIANT=pwt24`); the final netlist is not simulated yet.
-- Detailed routing: the first pass took 57 minutes and left 28,238
-  violations, mostly on M2 (r11); the run was stopped. GDS, hand-off views
-  and the full sign-off run of both modes follow it.
-- The layouts of r08 to r11 were made from commit 43f06ea; the RTL has since
-  changed in timing only (write data and replica tag injection paths), so
-  the next full run starts from synthesis.
-- RTL freeze is not declared yet.
+Sign-off's open items stand in `signoff/pending`, each with its figure.
+
+- Detailed routing does not converge at this placement: two passes took
+  86 minutes on 14 threads and left 4,472 markers, crowded in the logic north
+  of the comb, which the placer packs to its target density while the block
+  as a whole has about 30% of the room beside the macros in cells. The next
+  run spreads that logic and gives the router its full number of passes.
+- Clock insertion at SS is 368.1 ps and skew 88.3 ps on the routed tree. The
+  ECO stage (`flow/eco.tcl`) upsizes the leaves ahead of the latest sinks and
+  repairs hold on extracted parasitics, but its detailed route walked the
+  whole block again and was stopped, so this layout was finished without it
+  (`ECO=0`). It also keeps a swap that made the latest sink later.
+- The chain re-stitch after the tree removes the input buffers of five
+  `scan_in` ports, which also carry the worst setup paths to the chains'
+  first flops on the far side of the block.
+- IR drop is 0.2 points over at the corner macros farthest from the bumps.
+- The RTL comparison cannot match the registers of the LLC and mesh output
+  queues, whose arrays synthesis renames; synthesis must keep register names.
+- One mutant of the default draw survives: a constant bit of the pointer
+  encoder's check mask.
 - The ECO revision `rdir_eco` is not started.
-- One mutant of the default draw survives: the pointer-0 add path of the entry
-  encoder cannot be reached from the ports, because every new entry already
-  holds pointer 0.
