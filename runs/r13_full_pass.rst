@@ -188,8 +188,23 @@ connections and does not spare a port's own buffer. Those ports also carry
 the worst setup paths, since the chains' first flops sit beside macros on the
 far side of the block.
 
-The own checks ran on the final database after sign-off. The scan shift
-simulation passed on all eight chains of the final netlist. The clock check
+The own checks ran on the final database after sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state run (``make xcheck``)
+     - passes: 868 cycles, 3 flits out, 5 LLC commands, 5 register acks
+   * - scan shift (``make scan-sim``)
+     - passes on all eight chains of the final netlist (9,156 flops); the broken copy fails, as it must
+   * - SLVT share (``make vt-check``)
+     - 10.4% of 52,150 cells; the all-SLVT copy fails, as it must
+   * - clock insertion and skew (``clock-check``)
+     - misses at SS (below); the copy with a late sink fails at FF, as it must
+   * - floorplan and scan (``floorplan-check``)
+     - stopped on the routed database (``odb.dbWireShapeItr`` does not exist in Python), so it failed; with the wires walked by ``dbWirePathItr`` (commit dcc535d) it passes: starting utilization 51.99%, no cell and no wiring on M1 to M7 in the keep-out, pins on their edges, 8 chains of 9,156 flops; the damaged copy fails, as it must The clock check
 first read the routed tree with ideal wires (219.7 ps at SS), because the
 extraction did not reach the timer, and was mended in commit 94c662b to go
 through a SPEF::
@@ -200,3 +215,18 @@ through a SPEF::
 
 The pending list was then brought to these results, and sign-off ran again
 (below).
+
+With the pending list complete (commit dc27155), ``signoff run
+signoff/rdir.toml --record`` ran every check again on the same layout in 26
+minutes and wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN rdir (not signed off): 21 passed; open: rtl, routing, ir, drc, lvs, slack,
+      clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Mutants: 29 of 30 caught and 20 of 20 in control logic; the survivor inverts
+bit 30 of the pointer encoder's check mask for pointer 0. Coverage: 100% of
+872 lines and 99.5% of 401 branches.
+
+Not done in this run: the ECO on the layout and detailed routing to
+convergence. The rtl check is not yet able to judge the output queues, so the netlist is compared
+with the RTL only by gatesim's bench runs there.

@@ -36,9 +36,9 @@ and the RTL comparison are open, each with its figure in `signoff/pending`.
 | power at SS | | 72.0 mW | r13, sign-off |
 | SLVT share of cells | at most 35% | 10.4% of 52,150 cells | r13, final (`vt-check`) |
 | scan shift, eight chains | every chain | passes on the final netlist | r13 (`scan-sim`) |
-| mutants caught | 26 of 30, 14 of 20 control | MUTANTS_TBD | r13, sign-off |
-| coverage | 90% lines and branches | COVERAGE_TBD | r13, sign-off |
-| sign-off | SIGNOFF PASS | VERDICT_TBD | r13 |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | r13, sign-off |
+| coverage | 90% lines and branches | 100% of lines (872), 99.5% of branches (399 of 401) | r13, sign-off |
+| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 21 checks pass; rtl, routing, ir, drc, lvs, slack, clocks and electrical are open | r13 |
 
 Figures come from the run records in `runs/` (one table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`) and from `signoff run` reports. The
