@@ -204,17 +204,15 @@ The own checks ran on the final database after sign-off:
    * - clock insertion and skew (``clock-check``)
      - misses at SS (below); the copy with a late sink fails at FF, as it must
    * - floorplan and scan (``floorplan-check``)
-     - stopped on the routed database (``odb.dbWireShapeItr`` does not exist in Python), so it failed; with the wires walked by ``dbWirePathItr`` (commit dcc535d) it passes: starting utilization 51.99%, no cell and no wiring on M1 to M7 in the keep-out, pins on their edges, 8 chains of 9,156 flops; the damaged copy fails, as it must The clock check
-first read the routed tree with ideal wires (219.7 ps at SS), because the
+     - stopped on the routed database (``odb.dbWireShapeItr`` does not exist in Python), so it failed; with the wires walked by ``dbWirePathItr`` (commit dcc535d) it passes: starting utilization 51.99%, no cell and no wiring on M1 to M7 in the keep-out, pins on their edges, 8 chains of 9,156 flops; the damaged copy fails, as it must
+
+The clock check first read the routed tree with ideal wires (219.7 ps at SS), because the
 extraction did not reach the timer, and was mended in commit 94c662b to go
 through a SPEF::
 
     CLOCK FAIL: slow clk, 9113 sinks, insertion 368.1 ps, skew 88.3 ps (limits 350, 80)
     CLOCK pass: fast clk, 9113 sinks, insertion 241.5 ps, skew 64.8 ps (limits 350, 80)
     CLOCK pass: typical clk, 9113 sinks, insertion 285.2 ps, skew 72.6 ps (limits 350, 80)
-
-The pending list was then brought to these results, and sign-off ran again
-(below).
 
 With the pending list complete (commit dc27155), ``signoff run
 signoff/rdir.toml --record`` ran every check again on the same layout in 26
