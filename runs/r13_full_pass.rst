@@ -1,5 +1,5 @@
 r13: first full pass from the frozen RTL to GDS
-==============================================
+===============================================
 
 The run starts from synthesis, because the RTL changed after r08 to r11, and
 goes on through the clock tree, routing and the ECO stage to GDS
