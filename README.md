@@ -20,6 +20,13 @@ through the clock tree and two bounded detailed-route passes to GDS, and
 `make signoff` ran every sign-off check in both modes at both corners: 21
 checks pass, and routing, DRC, LVS, setup slack, slew, clock slew, IR drop
 and the RTL comparison are open, each with its figure in `signoff/pending`.
+Nothing is signed off, since only a `SIGNOFF PASS` counts. The checks that
+pass are lock, design, bench, coverage, mutants, gatesim, size, equiv,
+structure, crossings, placement, macros, grid, power, corners, parasitics,
+sdc, constrained, exceptions, rebuilt and goals. The first sign-off of that
+`make signoff` read `SIGNOFF FAIL`, because four of the failing checks were
+not yet on the pending list; with the list complete the same layout reads
+`SIGNOFF OPEN` (run record r13).
 
 ## Targets and results
 
