@@ -182,11 +182,12 @@ and four failed on it::
    * - passed
      - lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, power (72.0 mW), corners, parasitics, sdc, constrained, exceptions, rebuilt, goals
 
-The five ``scan_in`` ports lost their input buffers in the chain re-stitch
-after the tree, which removes the buffers that repair had put on the old scan
-connections and does not spare a port's own buffer. Those ports also carry
-the worst setup paths, since the chains' first flops sit beside macros on the
-far side of the block.
+The five ``scan_in`` ports never had an input buffer: they are unread until
+the chains are stitched after global placement, after the flow has buffered
+its ports, and repair buffered only the long wires of chains 3 and 6 (checked
+on ``3_3_place_gp.odb``, ``3_place.odb`` and ``6_final.odb``). Those ports
+also carry the worst setup paths, since the chains' first flops sit beside
+macros on the far side of the block.
 
 The own checks ran on the final database after sign-off:
 

@@ -163,9 +163,10 @@ Sign-off's open items stand in `signoff/pending`, each with its figure.
   repairs hold on extracted parasitics, but its detailed route walked the
   whole block again and was stopped, so this layout was finished without it
   (`ECO=0`). It also keeps a swap that made the latest sink later.
-- The chain re-stitch after the tree removes the input buffers of five
-  `scan_in` ports, which also carry the worst setup paths to the chains'
-  first flops on the far side of the block.
+- Five `scan_in` ports have no input buffer, because the chains are
+  stitched after the flow has buffered its ports, and the same ports carry
+  the worst setup paths to the chains' first flops on the far side of the
+  block.
 - IR drop is 0.2 points over at the corner macros farthest from the bumps.
 - The RTL comparison cannot match the registers of the LLC and mesh output
   queues, whose arrays synthesis renames; synthesis must keep register names.
