@@ -108,6 +108,9 @@ export HOLD_SLACK_MARGIN = 16
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(RDIR_FLOW)/global_route.tcl
+# Its clock-layer line (set_routing_layers -clock M4 and up) changed no guide in run r24: the leaf clock nets
+# still took M2 and M3. It stays, so that run r24's layout is what this script builds. The leaf nets that
+# break the clock-pin slew limit are split in the ECO stage (flow/clock_split.tcl).
 # The flow's repair after global routing ends each round with an incremental route that stops on any overflow
 # (GRT-0116 after 448 slew buffers in run r19), so the repair runs in a hook whose incremental routes leave the
 # last few overflowing gcells to the detailed router.

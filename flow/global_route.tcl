@@ -9,6 +9,14 @@ foreach {layer adjustment} {M2 0.45 M3 0.40 M4 0.25 M5 0.25 M6 0.25 M7 0.25} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# CLOCK LAYERS
+# The tree is built and estimated with M5's wire resistance (flow/parasitics.tcl), but the global router gave
+# the clock nets the signal layers: in the first global route of run r24, 61% of the clock guides' span above
+# M1 lay on M2 and M3, whose resistance is about twice M4's and M5's, and run r21's routed tree read 553.4 ps
+# of insertion at SS where the placement estimate of the same tree stage reads 418.9 ps. A leaf net of way
+# pair 2 with 9 sinks, 49.7 ps of slew by the estimate, had 277 ps once routed. Clock nets take M4 and up.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
 # ECO TRACKS
 # The ECO's 74 LLC nets run down channels 0 and 1, 37 to a channel. Those channels are the partial placement
 # blockages of flow/macros.tcl; their vertical M7 capacity is lowered by 37 tracks each, so the base leaves
