@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
 source $::env(RDIR_FLOW)/eco_route.tcl
+source $::env(RDIR_FLOW)/clock_split.tcl
 read_extraction $::env(OBJECTS_DIR)/eco.spef
 
 proc report_electrical {label} {
@@ -30,15 +31,22 @@ proc report_electrical {label} {
 # The new cells are legalized with every other cell locked and routed with every other wire held, but for
 # the wires that pass over the new cells (flow/eco_route.tcl).
 set hold_goal 11.0
+# Clock leaves over 52 ps at the slow corner are split first (flow/clock_split.tcl): sinks more than 15 um
+# from each other along a group's longer side, or spread over more than 40 um, go to separate drivers, and a
+# group more than 15 um from its driver gets one beside it
+set clock_slew_goal 52.0
 report_electrical "before repair"
+puts "ECO before repair: [dict size [clock_nets_over $clock_slew_goal]] clock nets with a pin over $clock_slew_goal ps"
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] ||
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_goal} {
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_goal || [dict size [clock_nets_over $clock_slew_goal]]} {
   set base_cells [cell_places $block]
   remove_fillers
   log_cmd global_route -start_incremental
   log_cmd estimate_parasitics -placement
   foreach corner {slow fast} { read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef }
   report_electrical "extraction over the placement estimate"
+  split_clock_leaves $block $clock_slew_goal 40 15 15
+  report_electrical "after the clock split, by the estimate"
   log_cmd repair_design -slew_margin 25 -cap_margin 5 -verbose
   log_cmd repair_timing -hold -hold_margin $hold_goal -setup_margin 10 -verbose
   report_electrical "after repair, by the estimate"
@@ -53,6 +61,8 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] ||
   check_placement
   read_extraction $::env(OBJECTS_DIR)/eco.spef
   report_electrical "after repair"
+  set over [clock_nets_over $clock_slew_goal]
+  puts "ECO after repair: [dict size $over] clock nets with a pin over $clock_slew_goal ps: $over"
 }
 
 source $::env(RDIR_FLOW)/vt_swap.tcl
