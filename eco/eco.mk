@@ -13,6 +13,11 @@ endif
 eco_run = ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_SDC=$(ECO_SDC) ECO_UNTIL=$(1) \
           $(ORFS) run RUN_SCRIPT=$(RDIR_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)
 
+# Threshold swaps on the routed ECO: the port budgets' register is chosen at the slow corner alone, on the
+# extraction, then the swaps see both corners (eco/swap.tcl)
+eco_swap = ECO_SDC=$(ECO_SDC) ECO_STEP=$(1) \
+           $(ORFS) run RUN_SCRIPT=$(RDIR_ROOT)/eco/swap.tcl RUN_LOG_NAME_STEM=eco_$(1)
+
 .PHONY: eco-revision eco-final eco-trial eco-views eco-views-commit eco-check eco-check-case eco-scan-sim eco-signoff \
         eco-floorplan-check eco-floorplan-check-case
 
@@ -26,6 +31,8 @@ eco-final:
 	rm -f $(RESULTS)/6_*
 	$(call eco_run,base)
 	$(call eco_run,final)
+	$(call eco_swap,reference)
+	$(call eco_swap,swap)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report do-gds
 

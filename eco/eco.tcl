@@ -258,13 +258,10 @@ puts "ECO fill: $renamed of $fillers fill cells stand as in the base and keep it
 global_connect
 check_placement
 
-# TIMING REPAIR
-# Threshold swaps against the routed ECO's extraction, as in the base's ECO stage, since they move no wire.
-# The chains make llc_ready's path about 72 ps too long by the estimate of run r18.
+# EXTRACTION
+# The routed ECO is extracted here. Its timing is repaired by threshold swaps in sessions of their own
+# (eco/swap.tcl), which read these parasitics ahead of the constraints, as sign-off does. The budgets below
+# count from the register that this session's constraints chose before any parasitics were read.
 read_extraction $::env(OBJECTS_DIR)/eco_final.spef
 report_budgets "detailed route"
-source $::env(RDIR_FLOW)/vt_swap.tcl
-report_budgets "threshold swaps"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/eco_route.odb
