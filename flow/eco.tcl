@@ -42,11 +42,13 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] ||
   set base_cells [cell_places $block]
   remove_fillers
   log_cmd global_route -start_incremental
+  # The split edits the netlist ahead of any estimate, since an estimate made before such edits leaves the
+  # resizer an inconsistent state (EST-0104 in the first try of run r26). The nets that it opened have no
+  # wire, so a new extraction leaves them to the placement estimate.
+  if {[split_clock_leaves $block $clock_slew_goal 40 15 15]} { read_extraction $::env(OBJECTS_DIR)/eco.spef }
   log_cmd estimate_parasitics -placement
   foreach corner {slow fast} { read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef }
   report_electrical "extraction over the placement estimate"
-  split_clock_leaves $block $clock_slew_goal 40 15 15
-  report_electrical "after the clock split, by the estimate"
   log_cmd repair_design -slew_margin 25 -cap_margin 5 -verbose
   log_cmd repair_timing -hold -hold_margin $hold_goal -setup_margin 10 -verbose
   report_electrical "after repair, by the estimate"
