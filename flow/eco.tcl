@@ -37,34 +37,48 @@ set hold_goal 11.0
 set clock_slew_goal 52.0
 report_electrical "before repair"
 puts "ECO before repair: [dict size [clock_nets_over $clock_slew_goal]] clock nets with a pin over $clock_slew_goal ps"
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] ||
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_goal || [dict size [clock_nets_over $clock_slew_goal]]} {
+
+# Leaf clock nets route mostly on M2 and M3 (61% of the clock guides' span above M1 in run r24), so the
+# nets that the split opens are estimated with M3's resistance, not M5's as in the tree's own stage
+set_wire_rc -clock -layer M3
+
+# ROUNDS
+# A second round repairs what the first left by the extraction of its routed result. In the second try
+# of run r26 the first round's hold repair read +11.1 ps by the estimate and -33.6 ps by the extraction,
+# at the fast corner on paths into dir_ctrl.u_single and u_double, whose clock branch the split had made
+# later. The second round's repair sees every clock net routed and extracted.
+for {set round 1} {$round <= 2} {incr round} {
+  set over [clock_nets_over $clock_slew_goal]
+  if {![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count] &&
+      [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_goal && ($round > 1 || ![dict size $over])} break
   set base_cells [cell_places $block]
   remove_fillers
   log_cmd global_route -start_incremental
   # The split edits the netlist ahead of any estimate, since an estimate made before such edits leaves the
   # resizer an inconsistent state (EST-0104 in the first try of run r26). The nets that it opened have no
   # wire, so a new extraction leaves them to the placement estimate.
-  if {[split_clock_leaves $block $clock_slew_goal 40 15 15]} { read_extraction $::env(OBJECTS_DIR)/eco.spef }
+  if {$round == 1 && [split_clock_leaves $block $clock_slew_goal 40 15 15]} {
+    read_extraction $::env(OBJECTS_DIR)/eco.spef
+  }
   log_cmd estimate_parasitics -placement
   foreach corner {slow fast} { read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef }
-  report_electrical "extraction over the placement estimate"
+  report_electrical "round $round, extraction over the placement estimate"
   log_cmd repair_design -slew_margin 25 -cap_margin 5 -verbose
   log_cmd repair_timing -hold -hold_margin $hold_goal -setup_margin 10 -verbose
-  report_electrical "after repair, by the estimate"
+  report_electrical "round $round, after repair, by the estimate"
   legalize_new_cells $block $base_cells
   log_cmd global_route -end_incremental
   set_thread_count $::env(NUM_CORES)
   open_nets_at_new_cells $block $base_cells 0.1
-  route_open_nets $block -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  route_open_nets $block -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
   read_extraction $::env(OBJECTS_DIR)/eco.spef
-  report_electrical "after repair"
+  report_electrical "round $round, after repair"
   set over [clock_nets_over $clock_slew_goal]
-  puts "ECO after repair: [dict size $over] clock nets with a pin over $clock_slew_goal ps: $over"
+  puts "ECO round $round: [dict size $over] clock nets with a pin over $clock_slew_goal ps: $over"
 }
 
 source $::env(RDIR_FLOW)/vt_swap.tcl
