@@ -31,6 +31,8 @@ if {$routed} {
 # Every register and macro clock pin. A falling-edge flop counts from the falling edge of its clock.
 set insertion_limit 350.0
 set skew_limit 80.0
+# The damaged case (clock-check-case in flow/flow.mk) sets limits of its own, from the layout's figures
+if {[info exists ::env(CLOCK_LIMITS)]} { lassign $::env(CLOCK_LIMITS) insertion_limit skew_limit }
 set failures 0
 set sinks [all_registers -clock_pins]
 set macros 0

@@ -138,15 +138,24 @@ clock-check:
 	done; \
 	exit $$status
 
-# A copy with one flop clocked late through four delay cells must fail the check at a corner where the
-# database itself passes
+# A copy whose latest sink is clocked later through four delay cells must fail. The case takes its limits
+# from the layout's own figures at its corner, 5 ps over the worst insertion and skew
+# (tests/cases/clock_case_limits.py), so that it shows the check failing on the damage whether or not the
+# layout meets the real limits: under those limits the layout must pass and the copy must fail.
 CLOCK_CASE_CORNER ?= fast
+CLOCK_CASE = $(FLOW_BUILD)/cases
 clock-check-case:
-	mkdir -p $(FLOW_BUILD)/cases
-	CLOCK_REPORT=$(FLOW_BUILD)/cases/clock_base.txt \
-	  $(call clock_tcl,$(CLOCK_CASE_CORNER),$(CLOCK_ODB)) > $(FLOW_BUILD)/cases/clock_base.log
-	CASE_SOURCE=$(CLOCK_ODB) CASE_TARGET=$(FLOW_BUILD)/cases/late_clock_sink.odb \
-	  openroad -no_init -exit $(RDIR_ROOT)/tests/cases/late_clock_sink.tcl
-	! CLOCK_REPORT=$(FLOW_BUILD)/cases/late_clock_sink.txt \
-	  $(call clock_tcl,$(CLOCK_CASE_CORNER),$(FLOW_BUILD)/cases/late_clock_sink.odb) > $(FLOW_BUILD)/cases/late_clock_sink.log
-	grep "^CLOCK FAIL" $(FLOW_BUILD)/cases/late_clock_sink.log
+	mkdir -p $(CLOCK_CASE)
+	rm -f $(CLOCK_CASE)/clock_base.txt $(CLOCK_CASE)/late_clock_sink.odb
+	CLOCK_REPORT=$(CLOCK_CASE)/clock_base.txt \
+	  $(call clock_tcl,$(CLOCK_CASE_CORNER),$(CLOCK_ODB)) > $(CLOCK_CASE)/clock_base.log || true
+	case=$$($(PYTHON_EXE) $(RDIR_ROOT)/tests/cases/clock_case_limits.py $(CLOCK_CASE)/clock_base.txt) && eval "$$case" && \
+	echo "case limits $$limits, latest sink $$pin" && \
+	CLOCK_LIMITS="$$limits" CLOCK_REPORT=$(CLOCK_CASE)/clock_relaxed.txt \
+	  $(call clock_tcl,$(CLOCK_CASE_CORNER),$(CLOCK_ODB)) > $(CLOCK_CASE)/clock_relaxed.log && \
+	CASE_SOURCE=$(CLOCK_ODB) CASE_TARGET=$(CLOCK_CASE)/late_clock_sink.odb CASE_PIN="$$pin" \
+	  openroad -no_init -exit $(RDIR_ROOT)/tests/cases/late_clock_sink.tcl && \
+	if CLOCK_LIMITS="$$limits" CLOCK_REPORT=$(CLOCK_CASE)/late_clock_sink.txt \
+	  $(call clock_tcl,$(CLOCK_CASE_CORNER),$(CLOCK_CASE)/late_clock_sink.odb) > $(CLOCK_CASE)/late_clock_sink.log; then \
+	  echo "clock check passed the damaged copy"; exit 1; fi && \
+	grep "^CLOCK FAIL" $(CLOCK_CASE)/late_clock_sink.log
