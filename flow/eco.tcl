@@ -1,5 +1,10 @@
+# Two sessions (flow/flow.mk, eco): ECO_ROUND=1 starts from the routed database and writes 6_0_eco.odb,
+# ECO_ROUND=2 starts from that, repairs again if need be, swaps thresholds and writes 6_1_fill.odb. In the
+# third try of run r26 a second round in the first round's session stopped the detailed router on guides
+# that did not reach their pins (DRT-0218), after the incremental global route had run twice there.
+set round $::env(ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design [expr {$round == 1 ? "5_route.odb" : "6_0_eco.odb"}] 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(RDIR_SDC)
 set_propagated_clock [all_clocks]
@@ -38,19 +43,21 @@ set clock_slew_goal 52.0
 report_electrical "before repair"
 puts "ECO before repair: [dict size [clock_nets_over $clock_slew_goal]] clock nets with a pin over $clock_slew_goal ps"
 
-# Leaf clock nets route mostly on M2 and M3 (61% of the clock guides' span above M1 in run r24), so the
-# nets that the split opens are estimated with M3's resistance, not M5's as in the tree's own stage
+# Clock nets route mostly on M2 and M3 (61% of the clock guides' span above M1 in run r24), so the
+# drivers' input nets that the split opens are estimated with M3's resistance, not M5's as in the tree's
+# own stage. The split's leaf nets get the signal wires' resistance in any case, since the estimate gives
+# the clock's only to clock nets that drive no register. The first round's estimate read the same to
+# 0.1 ps with this line as without it (third and second tries of run r26).
 set_wire_rc -clock -layer M3
 
 # ROUNDS
 # A second round repairs what the first left by the extraction of its routed result. In the second try
 # of run r26 the first round's hold repair read +11.1 ps by the estimate and -33.6 ps by the extraction,
 # at the fast corner on paths into dir_ctrl.u_single and u_double, whose clock branch the split had made
-# later. The second round's repair sees every clock net routed and extracted.
-for {set round 1} {$round <= 2} {incr round} {
-  set over [clock_nets_over $clock_slew_goal]
-  if {![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count] &&
-      [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_goal && ($round > 1 || ![dict size $over])} break
+# later. The second round's repair sees every clock net routed and extracted. Only the first splits.
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] ||
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_goal ||
+    ($round == 1 && [dict size [clock_nets_over $clock_slew_goal]])} {
   set base_cells [cell_places $block]
   remove_fillers
   log_cmd global_route -start_incremental
@@ -79,6 +86,10 @@ for {set round 1} {$round <= 2} {incr round} {
   report_electrical "round $round, after repair"
   set over [clock_nets_over $clock_slew_goal]
   puts "ECO round $round: [dict size $over] clock nets with a pin over $clock_slew_goal ps: $over"
+}
+if {$round == 1} {
+  write_db $::env(RESULTS_DIR)/6_0_eco.odb
+  exit
 }
 
 source $::env(RDIR_FLOW)/vt_swap.tcl

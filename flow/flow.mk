@@ -65,7 +65,8 @@ final: route
 	$(call stages,record)
 
 eco:
-	$(call run_tcl,eco)
+	ECO_ROUND=1 $(ORFS) run RUN_SCRIPT=$(RDIR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_1
+	ECO_ROUND=2 $(ORFS) run RUN_SCRIPT=$(RDIR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_2
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 
 # Worst paths of the placed block, grouped by the units they start and end in
