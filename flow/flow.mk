@@ -22,7 +22,7 @@ LOGS = $(FLOW_BUILD)/logs/asap7/rdir/$(FLOW_VARIANT)
 # A Tcl script in an ORFS session of this design, with its libraries, corners and results
 run_tcl = $(ORFS) run RUN_SCRIPT=$(RDIR_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-.PHONY: synth floorplan place cts grt route final eco ci-place ir-early eco-room triage times picture early floorplan-check floorplan-check-case \
+.PHONY: synth floorplan place cts grt route final eco eco-markers ci-place ir-early eco-room triage times picture early floorplan-check floorplan-check-case \
         clock-check clock-check-case
 
 include $(RDIR_ROOT)/flow/stages.mk
@@ -67,6 +67,12 @@ final: route
 eco:
 	ECO_ROUND=1 $(ORFS) run RUN_SCRIPT=$(RDIR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_1
 	ECO_ROUND=2 $(ORFS) run RUN_SCRIPT=$(RDIR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_2
+	$(MAKE) -f $(FLOW_MK) eco-markers
+
+# The ECO stage's last session, which routes again the nets that the held route left markers on, and the
+# final report and GDS
+eco-markers:
+	$(ORFS) run RUN_SCRIPT=$(RDIR_ROOT)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=eco_3
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 
 # Worst paths of the placed block, grouped by the units they start and end in

@@ -75,8 +75,8 @@ SECTION_STAGES = {
 # Settings on make's command line
 SETTING_STAGES = {"DONT_USE_CELLS": "synth", "NUM_CORES": "route", "ECO": "finish"}
 
-# Scripts that flow/flow.mk runs itself: the ECO that writes 6_1_fill.odb
-FLOW_INPUTS = {"finish": ["flow/eco.tcl"]}
+# Scripts that flow/flow.mk runs itself: the ECO stage's sessions that write 6_1_fill.odb
+FLOW_INPUTS = {"finish": ["flow/eco.tcl", "flow/eco_fix.tcl"]}
 
 MISSING = "missing"
 

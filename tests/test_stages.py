@@ -34,6 +34,7 @@ FILES = {
     "flow/eco.tcl": "source $::env(RDIR_FLOW)/eco_route.tcl\nsource $::env(RDIR_FLOW)/vt_swap.tcl\n",
     "flow/eco_route.tcl": "proc route_open_nets {block args} {}\n",
     "flow/vt_swap.tcl": "puts swaps\n",
+    "flow/eco_fix.tcl": "source $::env(RDIR_FLOW)/eco_route.tcl\n",
     "flow/synth.tcl": "source $::env(SCRIPTS_DIR)/synth.tcl\n",
     "constraints/func.sdc": "create_clock -name clk -period 1.176 [get_ports clk]\n",
     "rtl/rdir.sv": "module rdir; endmodule\n",
@@ -365,7 +366,7 @@ def test_inputs_of_the_project_configuration(flow):
         "cts": {"flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/scan_restitch.tcl", "constraints/func.sdc"},
         "grt": {"flow/global_route.tcl", "flow/post_global_route.tcl"},
         "route": {"flow/pre_detail_route.tcl", "setting NUM_CORES"},
-        "finish": {"flow/eco.tcl", "flow/eco_route.tcl", "flow/vt_swap.tcl"},
+        "finish": {"flow/eco.tcl", "flow/eco_fix.tcl", "flow/eco_route.tcl", "flow/vt_swap.tcl"},
     }
     for stage, labels in expected.items():
         assert labels <= set(inputs.stages[stage]), stage
