@@ -51,13 +51,13 @@ each revision carry its latency.
      - base revision
      - ECO revision
    * - SS
-     - 458.5 (run r24; 553.4 in run r21)
+     - 460.0 (run r26; 458.5 in run r24)
      - not built yet
    * - TT
-     - 362.3 (run r24; 456.8 in run r21)
+     - 363.6 (run r26; 362.3 in run r24)
      - not built yet
    * - FF
-     - 309.0 (run r24; 404.3 in run r21)
+     - 310.3 (run r26; 309.0 in run r24)
      - not built yet
 
 The plan keeps 10 ps of hold inside the block, because flat timing of the
@@ -70,15 +70,14 @@ tile reads hold inside a block 4 to 6 ps worse than the block alone.
      - base revision
      - ECO revision
    * - FF
-     - +8.3 (run r24; -20.7 in run r21)
+     - +10.6 (run r26; +8.3 in run r24)
      - +8.5 by the ECO stage's extraction (run r25)
 
 The ECO stage adds hold buffers wherever its extraction reads less than
-11 ps at FF, and then slows cells by threshold where a path still has less
-than 10 ps. Run r24's layout reads +8.3 ps: the two paths under 10 ps had
-no cell that the threshold step could slow. So the tile can count on
-8.3 ps inside the block, 1.7 ps less than the plan keeps, and flat timing
-of the tile must check hold at the block's ports and first registers.
+11 ps at FF, in two rounds (the second by the extraction of the first
+round's route), and then slows cells by threshold where a path still has
+less than 10 ps. Run r26's layout reads +10.6 ps at sign-off, so the tile
+can count on the 10 ps that the plan keeps inside the block.
 
 ``rst_n`` and ``cfg_rst_n`` are each synchronized by two flops in their own
 domain and reset the registers synchronously. Each clock must therefore run
@@ -183,8 +182,8 @@ fakeram_256x128 and 1.8 mW per fakeram_256x64, 31.2 mW in all.
 
 The M8 and M9 straps are 1.6 um wide at a 5.4 um pitch, VDD and VSS
 alternating. Fed at the bumps' 16 um pads over those straps, the block drops
-0.92% (6.44 mV) on VDD and 0.92% on VSS at its sign-off power of 72.4 mW
-(run r24; run r21: 1.07% at 72.5 mW). The ECO revision keeps the grid, the bump feed points and the
+0.92% (6.44 mV) on VDD and 0.92% on VSS at its sign-off power of 72.5 mW
+(run r26; run r24: 0.92% at 72.4 mW). The ECO revision keeps the grid, the bump feed points and the
 macro power, and adds 373 small buffers (run r25).
 
 ECO revision
