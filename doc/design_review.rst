@@ -154,8 +154,8 @@ shows it or clears it.
      - cleared at placement: no reset path is among the groups within 100 ps (runs r06, r08)
    * - S3
      - With most flops behind clock gates, the insertion delay may exceed 350 ps.
-     - shown: the first tree reached 419 ps of insertion and 278 ps of skew (run r07). An SLVT BUFx12 tree with the SRAM clock pins on the register tree reads 365.5 ps and 67.1 ps at SS (run r10) and 368.1 ps and 88.3 ps routed (run r13). On the evenly spread placement of run r15 the routed tree reads 436.9 ps and 132.1 ps, the tree that run r21 built again on run r19's placement reads 553.4 ps and 228.2 ps, and run r24's, built from an empty directory, 458.5 ps and 122.8 ps, so insertion and skew are open (plan, Clock tree)
-     - runs r07, r09, r10, r13, r15, r21, r24; the insertion and skew script (``make -f flow/flow.mk clock-check``)
+     - shown: the first tree reached 419 ps of insertion and 278 ps of skew (run r07). An SLVT BUFx12 tree with the SRAM clock pins on the register tree reads 365.5 ps and 67.1 ps at SS (run r10) and 368.1 ps and 88.3 ps routed (run r13). On the evenly spread placement of run r15 the routed tree reads 436.9 ps and 132.1 ps, the tree that run r21 built again on run r19's placement reads 553.4 ps and 228.2 ps, run r24's, built from an empty directory, 458.5 ps and 122.8 ps, and run r26's, whose leaf nets the ECO stage split for clock-pin slew, 460.0 ps and 124.8 ps, so insertion and skew are open (plan, Clock tree)
+     - runs r07, r09, r10, r13, r15, r21, r24, r26; the insertion and skew script (``make -f flow/flow.mk clock-check``)
    * - S4
      - If ``llc_ready`` waited on the LLC's own REQ traffic to a home whose PWT is full, two slices could deadlock.
      - ``llc_ready`` must not depend on the mesh (interface, LLC commands)

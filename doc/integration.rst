@@ -52,13 +52,13 @@ each revision carry its latency.
      - ECO revision
    * - SS
      - 460.0 (run r26; 458.5 in run r24)
-     - not built yet
+     - 460.4 (run r27)
    * - TT
      - 363.6 (run r26; 362.3 in run r24)
-     - not built yet
+     - 364.0 (run r27)
    * - FF
      - 310.3 (run r26; 309.0 in run r24)
-     - not built yet
+     - 310.6 (run r27)
 
 The plan keeps 10 ps of hold inside the block, because flat timing of the
 tile reads hold inside a block 4 to 6 ps worse than the block alone.
@@ -71,7 +71,7 @@ tile reads hold inside a block 4 to 6 ps worse than the block alone.
      - ECO revision
    * - FF
      - +10.6 (run r26; +8.3 in run r24)
-     - +8.5 by the ECO stage's extraction (run r25)
+     - +10.6 (run r27; +8.5 by the ECO stage's extraction in run r25)
 
 The ECO stage adds hold buffers wherever its extraction reads less than
 11 ps at FF, in two rounds (the second by the extraction of the first
@@ -184,7 +184,8 @@ The M8 and M9 straps are 1.6 um wide at a 5.4 um pitch, VDD and VSS
 alternating. Fed at the bumps' 16 um pads over those straps, the block drops
 0.92% (6.44 mV) on VDD and 0.92% on VSS at its sign-off power of 72.5 mW
 (run r26; run r24: 0.92% at 72.4 mW). The ECO revision keeps the grid, the bump feed points and the
-macro power, and adds 373 small buffers (run r25).
+macro power, and adds 373 small buffers (run r27: 0.92% on each rail at
+72.8 mW).
 
 ECO revision
 ------------
@@ -217,16 +218,17 @@ is ``signoff/rdir_eco.toml``.
      - unchanged
    * - cells added and moved
      -
-     - at most 1,500, no flop added (373 repeaters, 0 moved, run r25)
+     - at most 1,500, no flop added (373 repeaters, 0 moved, run r27)
    * - timing repair after its route
      - buffers for slew, capacitance and hold, routed with every other wire held, then threshold swaps
-     - threshold swaps only
+     - threshold swaps only, counting the port budgets from sign-off's register
 
-Run r25 built the ECO revision on run r24's layout to GDS and views. By
-its own extraction it reads setup +5.2 ps and hold +8.5 ps, after 115
-threshold swaps on ``llc_ready`` paths, whose routed wires read 101.5 ps
-slower than the global route's estimate. Its clock rows above stay empty
-until its own clock check has run.
+Run r27 built the ECO revision on run r26's layout to GDS and views, and
+signed it off (``SIGNOFF PASS``): setup +5.3 ps at SS and hold +10.6 ps at
+FF, after 149 threshold swaps on ``llc_ready`` paths, whose routed wires
+read 115.0 ps slower than the global route's estimate. The swaps count the
+port budgets from the register that sign-off chooses, nearest the mean
+clock arrival at SS on the extraction.
 
 Hand-off views
 --------------

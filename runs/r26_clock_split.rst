@@ -107,10 +107,20 @@ is met for the first time since run r19 (+10.6 ps, on
 
 Own checks (``make signoff-own``, run by the same target):
 
+- the four-state run passes (868 cycles);
 - scan shift on all eight chains passes, and its broken copy fails on
   chain 3 and on the macro enable, as it must;
+- SLVT share 10.4% of 55,511 cells (limit 35%), and the all-SLVT copy
+  fails, as it must;
+- the floorplan and scan check passes, and its damaged copy fails, as it
+  must;
 - clock check: SS 460.0 ps of insertion and 124.8 ps of skew, TT 363.6
   and 110.0, FF 310.3 and 100.1 (limits 350 and 80; run r24: 458.5 and
-  122.8 at SS). The split moved no
-  root or trunk buffer, so insertion and skew stay where the tree's
-  root wire and delay buffers put them (pending row ``clock_tree``).
+  122.8 at SS). The split moved no root or trunk buffer, so insertion
+  and skew stay where the tree's root wire and delay buffers put them
+  (pending row ``clock_tree``);
+- the clock check's damaged case, reworked at commit 3a19066, took limits
+  of 315.3 ps and 105.1 ps from the layout's own figures at FF, under
+  which the layout passed, and delayed the latest sink
+  (``dir_ctrl.g_pair[2].way_pair.macro_wd[23]``) through four delay
+  cells: that copy read 467.5 ps of insertion and failed, as it must.

@@ -14,67 +14,71 @@ edge for the tile's new mesh-stop floorplan, with tighter port budgets.
 edge, the replica tag group in the north-east corner, the keep-out in the
 south-east corner](doc/layout.png)
 
-The picture is the final layout of run r24, rendered by `make layout-picture
+The picture is the final layout of run r26, rendered by `make layout-picture
 LAYOUT_ODB=build/flow/results/asap7/rdir/main/6_final.odb`.
 
-**Status: release 1.0 is not signed off, and neither revision has a
-`SIGNOFF PASS`.**
+**Status: both revisions are signed off (`SIGNOFF PASS`: `rdir` in run
+r26, `rdir_eco` in run r27). Release 1.0 is not: the own clock check misses
+insertion delay and skew on the base's tree, which the ECO revision keeps
+(pending row `clock_tree`), and no single `make signoff` has built both
+revisions from an empty build directory at one commit.**
 
-- `rdir`: run r24 rebuilt the block from an empty build directory
-  (`runs/r24_rebuild.rst`). Its sign-off passes routing, DRC, LVS,
-  structure, the RTL comparison, IR drop, power, setup (+7.9 ps at SS),
-  hold (+8.3 ps at FF), signal slew and every function check, and the scan
-  shift simulation passes on all eight chains. Clock-pin slew at TT stays
-  open (134.4 ps against 60 ps on 80 pins), the own clock check misses
-  insertion and skew at every corner, and hold is 1.7 ps short of the
-  10 ps kept for flat timing in the tile.
-- `rdir_eco`: run r25 ran the ECO revision on run r24's final layout
-  (`runs/r25_eco_revision_r24.rst`): 373 repeaters, no cell moved and no
-  flop added, a clean held route of 1,638 nets, and the fill with the
-  base's names. By the stage's extraction, setup is +5.2 ps after 115
-  threshold swaps on `llc_ready` paths, hold +8.5 ps, and no pin is over
-  the slew limit. Its views are committed in `views/eco/`. Its sign-off
-  (`make eco-signoff RECORD=1` at commit `595d907`) fails setup at SS by
-  10.7 ps on two `llc_ready` paths and clock-pin slew at TT on the base's
-  frozen tree (`SIGNOFF FAIL`, 28 checks passed). Equivalence, the RTL
-  comparison, the frozen parts, routing, DRC, LVS, IR drop, electrical,
-  the cell goal (373 added and moved) and every function check pass. Of
-  its own checks, the four-state run, the ECO check (no flop added, macros
-  unchanged), the floorplan and scan check with the LLC pins on the south
-  edge's west half, and the scan shift pass; the SLVT share and the clock
-  check were not recorded.
+- `rdir`: run r26 redid the finish stage of run r24's routed database with
+  the clock leaf split and a second repair round (`runs/r26_clock_split.rst`).
+  `make signoff-base RECORD=1 NUM_CORES=14` at commit `1d65f57` gave
+  `SIGNOFF PASS` with 29 checks passed: setup +7.1 ps at SS, hold
+  +10.6 ps at FF (the 10 ps kept for the tile is met), clock-pin slew
+  53.9 ps at TT (limit 60), routing, DRC, LVS, IR drop 0.92% and every
+  function check. Of its own checks, the four-state run, the scan shift,
+  the SLVT share and the floorplan and scan check pass; the clock check
+  misses insertion and skew at every corner (SS 460.0 ps and 124.8 ps,
+  limits 350 and 80).
+- `rdir_eco`: run r27 ran the ECO revision on run r26's final layout
+  (`runs/r27_eco_revision_r26.rst`): 373 repeaters, no cell moved and no
+  flop added, a clean held route of 1,641 nets, and 149 threshold swaps
+  whose port budgets now count from the register that sign-off chooses.
+  `make eco-signoff RECORD=1 NUM_CORES=14` at commit `3115196` gave
+  `SIGNOFF PASS` with 30 checks passed: setup +5.3 ps at SS, hold +10.6 ps
+  at FF, clock-pin slew 51.3 ps at TT, equivalence with the base's
+  synthesized netlist, the RTL comparison, the frozen parts, and the cell
+  goal (373 added and moved). Of its own checks, the four-state run, the
+  ECO check (no flop added, macros unchanged), the floorplan and scan check
+  with the LLC pins on the south edge's west half, the scan shift and the
+  SLVT share pass; the clock check misses insertion and skew as the
+  base's tree does (SS 460.4 ps and 125.0 ps).
 
 ## Targets and results
 
-Each figure names its run. Run r24's figures come from its sign-off
+Each figure names its run. Run r26's figures come from its sign-off
 (`make signoff-base RECORD=1 NUM_CORES=14` in a clean clone at commit
-`55d30a9`, whose build directory held the run's stamped stages, built from
-an empty directory; every check in both modes at every corner, and the own
-checks). Runs r15, r19 and r21 come from commits `329ef62`, `39952be` and
-`735d6ca`.
+`1d65f57`, whose build directory held the stages of run r24, stamped and
+kept, and run r26's finish stage; every check in both modes at every
+corner, and the own checks). Run r27's come from `make eco-signoff
+RECORD=1 NUM_CORES=14` in the same clone at commit `3115196`. Runs r21 and
+r24 come from commits `735d6ca` and `55d30a9`.
 
 | target | limit | `rdir` | `rdir_eco` |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup WNS +7.9 ps (r24, sign-off; r21: -0.35 ps) | setup WNS -10.7 ps on 2 endpoints (r25, sign-off) |
-| hold at FF | met | +8.3 ps (r24, sign-off; r21: -20.7 ps on 16 endpoints) | +8.5 ps (r25, sign-off) |
-| hold margin kept for flat timing in the tile | 10 ps | missed by 1.7 ps (r24: +8.3 ps; r19: +11.8 ps) | missed by 1.5 ps (r25: +8.5 ps) |
-| port budgets in func mode (mesh, LLC) | 470 and 410 ps; 590 and 530 ps in the ECO | met (r24, sign-off) | setup -10.7 ps on 2 `llc_ready` paths (r25, sign-off; the ECO stage's extraction read +5.2 ps) |
-| directory request interval | at most 2.0 cycles | 2.00 (r24, sign-off bench) | same RTL |
-| fast-path write latency | at most 8 cycles | 8 (r24, sign-off bench) | same RTL |
-| placed cells | about 50,000 | 49,855 synthesized, 55,327 in the final layout (r24) | 373 added, 0 moved, 2 removed, no flop added (r25; limit 1,500) |
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup WNS +7.1 ps (r26, sign-off; r24: +7.9 ps) | setup WNS +5.3 ps (r27, sign-off; r25: -10.7 ps on 2 endpoints) |
+| hold at FF | met | +10.6 ps (r26, sign-off; r24: +8.3 ps) | +10.6 ps (r27, sign-off; r25: +8.5 ps) |
+| hold margin kept for flat timing in the tile | 10 ps | met (r26: +10.6 ps; r24: +8.3 ps) | met (r27: +10.6 ps) |
+| port budgets in func mode (mesh, LLC) | 470 and 410 ps; 590 and 530 ps in the ECO | met (r26, sign-off) | met (r27, sign-off): `llc_ready` +5.3 ps, LLC outputs +65.2 ps, mesh +209.2 and +102.4 ps by the ECO's extraction |
+| directory request interval | at most 2.0 cycles | 2.00 (r26, sign-off bench) | same RTL |
+| fast-path write latency | at most 8 cycles | 8 (r26, sign-off bench) | same RTL |
+| placed cells | about 50,000 | 49,855 synthesized, 55,511 in the final layout (r26) | 373 added, 0 moved, 2 removed, no flop added (r27; limit 1,500) |
 | starting utilization, outline | 52%, 1.5:1 | 51.99% at RTL freeze, core 248.616 x 165.780 um, die 43,024.4 um2 (limit 43,025) | outline frozen |
-| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 458.5 and 122.8 ps, TT 362.3 and 108.3, FF 309.0 and 98.4 (r24, `clock-check`; missed; r21: SS 553.4 and 228.2) | tree frozen |
-| clock-pin slew at TT | 60 ps | 134.4 ps, 80 of 9,146 pins over (r24, sign-off; r21: 272.7 ps, 82 pins) | tree frozen |
-| signal slew at SS | 0.32 ns | met (r24, sign-off; r21: 33 pins over) | met (r25, sign-off) |
-| routing, DRC, LVS | clean | all three pass (r24, sign-off) | all three pass (r25, sign-off) |
-| static IR drop per rail, at the tile's bumps | 2% | VDD 0.92% (6.44 mV), VSS 0.92% (r24, sign-off) | grid unchanged |
-| power (sign-off's workload at TT) | | 72.4 mW (r24, sign-off) | 72.6 mW (r25, sign-off) |
-| RTL comparison | every register equal | passes (r24, sign-off) | passes (r25, sign-off) |
-| SLVT share of cells | at most 35% | 10.3% of 55,327 cells (r24, `vt-check`) | not run |
-| scan shift, eight chains | every chain | passes (r24, `scan-sim`: 9,146 flops in eight chains) | passes (r25, `eco-scan-sim`) |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (r24, sign-off) | same RTL |
-| coverage | 90% lines and branches | 100% of lines, 99.75% of branches (r24, sign-off) | same RTL |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (r24): `slack` and `electrical` only on their stale pending rows, `clocks` open on clock-pin slew | SIGNOFF FAIL (r25): `slack`, `clocks` |
+| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 460.0 and 124.8 ps, TT 363.6 and 110.0, FF 310.3 and 100.1 (r26, `clock-check`; missed; r24: SS 458.5 and 122.8) | SS 460.4 and 125.0 ps, TT 364.0 and 110.2, FF 310.6 and 100.3 (r27, `clock-check`; missed; the base's tree) |
+| clock-pin slew at TT | 60 ps | 53.9 ps, 0 of 9,146 pins over (r26, sign-off; r24: 134.4 ps, 80 pins) | 51.3 ps, 0 of 9,146 pins over (r27, sign-off; the base's tree) |
+| signal slew at SS | 0.32 ns | met, worst 0.3197 ns (r26, sign-off) | met, worst 0.3195 ns (r27, sign-off) |
+| routing, DRC, LVS | clean | all three pass (r26, sign-off) | all three pass (r27, sign-off) |
+| static IR drop per rail, at the tile's bumps | 2% | VDD 0.92% (6.44 mV), VSS 0.92% (r26, sign-off) | VDD 0.92%, VSS 0.92% (r27, sign-off) |
+| power (sign-off's workload at TT) | | 72.5 mW (r26, sign-off) | 72.8 mW (r27, sign-off) |
+| RTL comparison | every register equal | passes (r26, sign-off) | passes, and equivalence with the base's synthesized netlist (r27, sign-off) |
+| SLVT share of cells | at most 35% | 10.4% of 55,511 cells (r26, `vt-check`) | 10.6% of 55,882 cells (r27, `vt-check`) |
+| scan shift, eight chains | every chain | passes (r26, `scan-sim`: 9,146 flops in eight chains) | passes (r27, `eco-scan-sim`) |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (r26, sign-off) | same RTL |
+| coverage | 90% lines and branches | 100% of lines, 99.75% of branches (r26, sign-off) | same RTL |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (r26), 29 checks passed | SIGNOFF PASS (r27), 30 checks passed |
 
 Figures come from the run records in `runs/` (one table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`) and from `signoff run` reports. The
@@ -83,12 +87,11 @@ only, so every figure that depends on SRAM timing is an estimate.
 
 ### Pending rows
 
-`signoff/pending` holds the base's open items, each with its figure and
-cause: `rdir:clocks` (clock-pin slew at TT) and the own row `clock_tree`
-(insertion and skew). Run r24's sign-off also failed `slack` and
-`electrical` only because their rows from run r21 were still listed while
-both checks passed; the rows are gone. `rdir_eco` has `rdir_eco:slack`
-(two `llc_ready` paths at SS) and `rdir_eco:clocks` (the base's tree).
+`signoff/pending` holds one row, the own row `clock_tree`: insertion and
+skew of the base's routed tree, which the ECO revision keeps. The base's
+clock-pin slew row was taken out ahead of run r26's sign-off, and the ECO
+revision's setup and clock-pin slew rows ahead of run r27's; both checks
+then passed.
 
 ## RTL freeze
 
@@ -142,23 +145,29 @@ The sign-off command, from a clean checkout:
 
 It builds and signs off both revisions. For the base (`make signoff-base`) it
 runs the flow from synthesis to GDS, with the ECO stage (`flow/eco.tcl`)
-before the final report: against the routed block's own extraction it repairs
-slew, capacitance and hold (10 ps kept for the tile) with new buffers, routes
-their nets with every other wire held (`flow/eco_route.tcl`), and then swaps
-threshold flavours for setup, slew and hold. It writes the hand-off views and
+before the final report. Against the routed block's own extraction, its first
+round splits the leaf clock nets whose sinks lie far apart or far from their
+driver (`flow/clock_split.tcl`), repairs slew, capacitance and hold (10 ps
+kept for the tile) with new buffers, and routes their nets with every other
+wire held (`flow/eco_route.tcl`). A second round, in a session of its own,
+repairs again by the extraction of that route, then the stage swaps threshold
+flavours for setup, slew and hold, and a last session routes again any nets
+that the held route left markers on (`flow/eco_fix.tcl`). It writes the hand-off views and
 the bump feed points, runs `signoff run signoff/rdir.toml` with every check in
 both modes at every corner, and then the own checks on the final database: the
 four-state run, the scan shift simulation, insertion delay and skew at every
 corner, the SLVT share, and the floorplan and scan check with the starting
-utilization, each with its damaged case. The base alone takes about five hours
-on 14 threads (run r24: 5 h 15 min to GDS), most of it in the detailed router's
-passes. It then runs the
+utilization, each with its damaged case. The base alone takes about five and
+a half hours on 14 threads (run r24: 5 h 15 min to GDS, most of it in the
+detailed router's passes; run r26's ECO stage alone took 1 h 19 min in its
+three sessions). It then runs the
 ECO revision on the base's final layout (`make eco-revision`), its views,
 `signoff run signoff/rdir_eco.toml` and its own checks (`make eco-signoff`:
 the four-state run, cells added and moved and flops added, the floorplan and
 scan check with the LLC pins on the south edge's west half, the scan shift,
-the SLVT share and the clock check), each with its damaged case. The ECO part
-ran in runs r24 and r25, as separate make targets.
+the SLVT share and the clock check), each with its damaged case. In runs r26
+and r27 these parts ran as separate make targets (`make signoff-base`, `make
+eco-revision`, `make eco-signoff`).
 
 Other targets:
 
@@ -189,9 +198,9 @@ build. `make eco-views` and `make eco-views-commit` do the same for the ECO
 revision, into `build/views/eco/` and `views/eco/`. Netlist, SPEF, SDC and
 GDS are never committed.
 
-The views in `views/` are those of run r24's layout (its LEF abstract came
-out equal to run r15's). `views/eco/` holds the ECO revision's, from run
-r25.
+The views in `views/` are those of run r26's layout (its LEF abstract came
+out equal to run r24's). `views/eco/` holds the ECO revision's, from run
+r27.
 
 | view | file | how it is made |
 |---|---|---|
@@ -209,56 +218,58 @@ delay. The constraints are read without `set_driving_cell`, because
 
 ## Open items
 
-- Run r24's hold at FF (+8.3 ps) is 1.7 ps short of the 10 ps kept for
-  flat timing in the tile. The ECO stage's threshold step found no cell it
-  could slow on the two paths within 10 ps, and a second round of hold
-  buffers with the held route was not run.
-- The held route's 127 routing and 21 DRC markers of run r19 came from the
-  router's patches, which the held copies left out (`runs/r22_held_route_patches.rst`).
-  With them held (commit `6e6e662`), run r21's held route of 4,411 nets
-  passed routing and DRC at sign-off.
+- Release 1.0 is not signed off: the own clock check misses insertion and
+  skew on both revisions (row `clock_tree`), and no single `make signoff`
+  has yet run from an empty build directory at one commit. Run r26 redid
+  only the finish stage on run r24's routed database, whose earlier stages
+  its stamps kept, and the sign-offs ran as `make signoff-base` and `make
+  eco-signoff` at commits `1d65f57` and `3115196`, which differ from
+  each other only in views, records and the pending list.
+- Clock tree: insertion and skew stay open (SS 460.0 ps and 124.8 ps in
+  run r26, limits 350 and 80). The plan's budget by level puts the loss in
+  the root wire and in the delay buffers that pad the register tree to the
+  gated branches (doc/plan.rst, Clock tree). The leaf nets are routed with
+  the signal nets, mostly on M2 and M3, and `set_routing_layers -clock`
+  changed none of their guides (`runs/r24_rebuild.rst`). Three attempts
+  missed: r13's tree (368.1 and 88.3 ps, the best), gate clusters, and a
+  BUFx24 root (`runs/r15_full_route.rst`).
+- The clock leaf split (run r26) made part of the `dir_ctrl.u_clock`
+  branch later, and the first repair round, judged by the placement
+  estimate, left hold at -33.6 ps by extraction; the second round mended
+  it. The estimate gives leaf clock nets the signal wires' resistance.
+- The worst clock pin reads 53.9 ps at TT against 60 ps (run r26), on a
+  leaf net that the split did not take; the split works only on nets over
+  52 ps at SS by the ECO stage's extraction.
 - Slew repair in the ECO stage judges the nets that it splits by the
   placement estimate, which reads the routed block far too kindly, so it
-  repairs with 25% of margin. Run r24 left no pin over the limit (run r21:
-  33).
-- Clock tree: the evenly spread sinks made the tree slower and less even
-  (routed, SS 436.9 ps and 132.1 ps in run r15; r13 368.1 and 88.3). Run
-  r24's tree reads 458.5 ps and 122.8 ps at SS, with 80 clock pins over
-  60 ps of slew at TT (worst 134.4 ps). The plan's budget by level puts the
-  loss in the root wire and in the delay buffers that pad the register tree
-  to the gated branches (doc/plan.rst, Clock tree). The leaf nets are
-  routed with the signal nets, mostly on M2 and M3, and `set_routing_layers
-  -clock` changed none of their guides (`runs/r24_rebuild.rst`).
-- The own clock check's damaged case (`clock-check-case`) first runs the
-  check on the layout itself and needs it to pass, so it fails whenever the
-  layout misses insertion or skew, as run r24's does; it then shows nothing
-  about the check. It is listed as failing.
+  repairs with 25% of margin; run r26 left no pin over the limit.
+- The held route keeps every routed net as fixed shapes, so the router
+  cannot move a held wire that a new wire runs into: run r26's second
+  round left one short, which the stage's last session mended by routing
+  both nets again (`flow/eco_fix.tcl`).
 - An incremental detailed route on this block costs as much as a full one,
   because the router's first passes visit every net of the block
   (`runs/r17_threshold_eco.rst`). Both ECO scripts therefore route only
   their own nets and the nets whose wires pass over their new cells, with
   every other routed net held as fixed special shapes (`flow/eco_route.tcl`,
   `runs/r20_held_route.rst`). The router does not see the non-default
-  spacing of the held clock nets next to the new wires. The old stage's
-  million router violations were not explained.
+  spacing of the held clock nets next to the new wires.
 - One mutant of the default draw survives, and no test can catch it: it
   inverts a check bit of the word that adds a holder to pointer 0 of a hit
   entry, which the design never does (doc/plan.rst, Verification).
 - POISON_BUSY read as 1 and a stored state-3 entry cannot be reached from the
   ports; the reference model tests check both rules.
-- Run r24 was routed with a clock-layer setting in `flow/global_route.tcl`
-  that changed no guide and was dropped afterwards (commit `b9502e1`), so
-  a build of the current commit redoes the global route and every stage
-  after it; no run has yet built the current commit from an empty
-  directory.
+- The clock-layer setting in `flow/global_route.tcl` changed no guide in
+  run r24. It was dropped (commit `b9502e1`) and restored byte for byte
+  (commit `29afb75`), so that run r24's stamped stages stand for the
+  current commit.
 - The ECO revision's limits file (`signoff/rdir_eco.limits.toml`) is the
   project's own copy of the locked limits with the ECO budgets, not a
   locked file.
-- The global route's estimate read `llc_ready` 101.5 ps and the LLC outputs
-  86.6 ps better than the extraction of the ECO's routed wires (run r25),
-  so the ECO's own timing is only known after its held route; threshold
-  swaps closed the gap there.
-- The ECO's plan figures against run r25: the 511 ps wire budget holds
-  (409.7 ps), a repeated 300 um costs up to 289.3 ps against about 250, and
-  only 77 of the 373 repeaters stand in the reserved channels (r23: 412.2
-  ps, 288.5 ps, 77 of 373).
+- The global route's estimate read `llc_ready` 115.0 ps better than the
+  extraction of the ECO's routed wires (run r27), so the ECO's own timing
+  is only known after its held route; threshold swaps closed the gap there
+  (149 cells to SLVT).
+- The ECO's plan figures against run r27: the 511 ps wire budget holds
+  (410.3 ps), a repeated 300 um costs up to 292.6 ps against about 250,
+  and only 77 of the 373 repeaters stand in the reserved channels.
