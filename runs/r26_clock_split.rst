@@ -124,3 +124,10 @@ Own checks (``make signoff-own``, run by the same target):
   which the layout passed, and delayed the latest sink
   (``dir_ctrl.g_pair[2].way_pair.macro_wd[23]``) through four delay
   cells: that copy read 467.5 ps of insertion and failed, as it must.
+
+Release bars
+------------
+
+``signoff run signoff/rdir.toml --release`` in the same clone at commit
+3115196, on the same layout: ``SIGNOFF PASS``, 30 checks passed, the
+figures of ``runs/signoff.csv`` among them.

@@ -84,3 +84,10 @@ Own checks, run by the same target:
 - the clock check's damaged case took limits of 315.6 ps and 105.3 ps
   from the layout's figures at FF, under which the layout passed, and the
   copy with the latest sink delayed read 467.8 ps and failed, as it must.
+
+Release bars
+------------
+
+``signoff run signoff/rdir_eco.toml --release`` in the same clone at
+commit 9b352a9, on the same layout: ``SIGNOFF PASS``, 31 checks passed,
+the figures of ``runs/signoff.csv`` among them.

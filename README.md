@@ -18,10 +18,12 @@ The picture is the final layout of run r26, rendered by `make layout-picture
 LAYOUT_ODB=build/flow/results/asap7/rdir/main/6_final.odb`.
 
 **Status: both revisions are signed off (`SIGNOFF PASS`: `rdir` in run
-r26, `rdir_eco` in run r27). Release 1.0 is not: the own clock check misses
-insertion delay and skew on the base's tree, which the ECO revision keeps
-(pending row `clock_tree`), and no single `make signoff` has built both
-revisions from an empty build directory at one commit.**
+r26, `rdir_eco` in run r27), and `signoff run --release` passes on both
+configurations (`rdir` at commit `3115196`, `rdir_eco` at commit `9b352a9`,
+on runs r26's and r27's layouts). Release 1.0 is still not signed off: the own clock check
+misses insertion delay and skew on the base's tree, which the ECO revision
+keeps (pending row `clock_tree`), and no single `make signoff` has built
+both revisions from an empty build directory at one commit.**
 
 - `rdir`: run r26 redid the finish stage of run r24's routed database with
   the clock leaf split and a second repair round (`runs/r26_clock_split.rst`).
@@ -218,7 +220,8 @@ delay. The constraints are read without `set_driving_cell`, because
 
 ## Open items
 
-- Release 1.0 is not signed off: the own clock check misses insertion and
+- Release 1.0 is not signed off, although `signoff run --release` passes
+  on both configurations: the own clock check misses insertion and
   skew on both revisions (row `clock_tree`), and no single `make signoff`
   has yet run from an empty build directory at one commit. Run r26 redid
   only the finish stage on run r24's routed database, whose earlier stages
