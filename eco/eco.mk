@@ -5,9 +5,13 @@ ECO_VARIANT = eco
 ECO_BASE_ODB ?= $(FLOW_BUILD)/results/asap7/rdir/main/6_final.odb
 ECO_SDC = $(RDIR_ROOT)/eco/func.sdc
 
+# The ECO's sessions run at a thread count of their own: the detailed router's result follows the count,
+# and run r27 was made at 8, so that the base's NUM_CORES leaves the ECO's layout and views as recorded
+ECO_CORES = 8
+
 # Every ORFS session of the ECO's variant reads its constraints
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
-ORFS += SDC_FILE=$(ECO_SDC)
+ORFS += SDC_FILE=$(ECO_SDC) NUM_CORES=$(ECO_CORES)
 endif
 
 eco_run = ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_SDC=$(ECO_SDC) ECO_UNTIL=$(1) \

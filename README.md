@@ -163,7 +163,8 @@ utilization, each with its damaged case. The base alone takes about five and
 a half hours on 14 threads (run r24: 5 h 15 min to GDS, most of it in the
 detailed router's passes; run r26's ECO stage alone took 1 h 19 min in its
 three sessions). It then runs the
-ECO revision on the base's final layout (`make eco-revision`), its views,
+ECO revision on the base's final layout (`make eco-revision`, its sessions
+pinned at 8 threads by `ECO_CORES` whatever `NUM_CORES` is, as run r27 was), its views,
 `signoff run signoff/rdir_eco.toml` and its own checks (`make eco-signoff`:
 the four-state run, cells added and moved and flops added, the floorplan and
 scan check with the LLC pins on the south edge's west half, the scan shift,
