@@ -236,7 +236,9 @@ Hand-off views
 ``make views`` builds these views from the final routed database into
 ``build/views/VARIANT/``. The LEF and Liberty views are also committed in
 ``views/``, and sign-off holds them equal to a fresh build. GDS, netlist and
-SPEF are never committed.
+SPEF are never committed. Run r28's ``make signoff`` at commit bc0ea64 wrote
+the views of both revisions again, byte for byte equal to the committed
+ones.
 
 - GDS (``6_final.gds`` in the flow's results).
 - LEF abstract ``rdir.lef``, with the keep-out left open on M1 to M7.

@@ -26,3 +26,4 @@ r24,2026-12-21,"commit 72bf522 from an empty build directory, route at a3a8953, 
 r25,2026-12-21,commit 1c3e108 (eco/) on r24's final layout,"ECO revision to GDS and views: 373 repeaters, 0 moved, no flop added; held route of 1,638 nets clean; llc_ready -99.9 ps after the route by extraction, closed by 115 swaps (setup +5.2 ps, hold +8.5 ps by the stage); fill with the base's names",,,,,0 (router),,
 r26,2026-12-22,"commit 2c50abf, finish stage on r24's routed database (earlier stages kept by their stamps)","ECO stage with the clock leaf split (39 clones, 5 drivers removed) and two repair rounds, 50 swaps, a last route of 2 marker nets; sign-off at 1d65f57: SIGNOFF PASS, clock-pin slew 53.9 ps at TT",0.007103 (sign-off),,0.010574 (sign-off),0,0 (sign-off),8097.9,55511
 r27,2026-12-22,commit 2c50abf (eco/ as at 58f115e) on r26's final layout,"ECO revision to GDS and views: 373 repeaters, 0 moved, no flop added; held route of 1,641 nets clean; llc_ready -138.9 ps from sign-off's register, closed by 149 swaps; sign-off at 3115196: SIGNOFF PASS",0.00527 (sign-off),,0.010552 (sign-off),,0 (sign-off),8135.8,55882
+r28,2026-12-22,"commit bc0ea64, make signoff (base stages kept by their stamps, views folder emptied)","both revisions: views rebuilt byte for byte as committed, ECO layout byte for byte r27's; SIGNOFF PASS on rdir (29) and rdir_eco (30), own checks as r26 and r27 (clock check missed); --release passes on both",0.007103 / 0.00527 (sign-off),,0.010574 / 0.010552 (sign-off),,0 (sign-off),8097.9 / 8135.8,55511 / 55882

@@ -18,12 +18,16 @@ The picture is the final layout of run r26, rendered by `make layout-picture
 LAYOUT_ODB=build/flow/results/asap7/rdir/main/6_final.odb`.
 
 **Status: both revisions are signed off (`SIGNOFF PASS`: `rdir` in run
-r26, `rdir_eco` in run r27), and `signoff run --release` passes on both
-configurations (`rdir` at commit `3115196`, `rdir_eco` at commit `9b352a9`,
-on runs r26's and r27's layouts). Release 1.0 is still not signed off: the own clock check
-misses insertion delay and skew on the base's tree, which the ECO revision
-keeps (pending row `clock_tree`), and no single `make signoff` has built
-both revisions from an empty build directory at one commit.**
+r26, `rdir_eco` in run r27). Run r28, one `make signoff RECORD=1
+NUM_CORES=14` at commit `bc0ea64`, built the views of both revisions, ran
+the ECO revision in full and both sign-offs and every own check again, with
+the same figures (`runs/r28_make_signoff.rst`); `signoff run --release`
+passes on both configurations at that commit. Release 1.0 is still not
+signed off: the own clock check misses insertion delay and skew on the
+base's tree, which the ECO revision keeps (pending row `clock_tree`).
+Run r28 kept the base's stages from synthesis to finish by their content
+stamps (runs r24 and r26); a `make signoff` from an empty build directory
+has not been run.**
 
 - `rdir`: run r26 redid the finish stage of run r24's routed database with
   the clock leaf split and a second repair round (`runs/r26_clock_split.rst`).
@@ -57,7 +61,9 @@ Each figure names its run. Run r26's figures come from its sign-off
 kept, and run r26's finish stage; every check in both modes at every
 corner, and the own checks). Run r27's come from `make eco-signoff
 RECORD=1 NUM_CORES=14` in the same clone at commit `3115196`. Runs r21 and
-r24 come from commits `735d6ca` and `55d30a9`.
+r24 come from commits `735d6ca` and `55d30a9`. Run r28 (`make signoff
+RECORD=1 NUM_CORES=14` at commit `bc0ea64`, same clone) gave every sign-off
+and own-check figure of both columns again, unchanged.
 
 | target | limit | `rdir` | `rdir_eco` |
 |---|---|---|---|
@@ -168,9 +174,10 @@ pinned at 8 threads by `ECO_CORES` whatever `NUM_CORES` is, as run r27 was), its
 `signoff run signoff/rdir_eco.toml` and its own checks (`make eco-signoff`:
 the four-state run, cells added and moved and flops added, the floorplan and
 scan check with the LLC pins on the south edge's west half, the scan shift,
-the SLVT share and the clock check), each with its damaged case. In runs r26
-and r27 these parts ran as separate make targets (`make signoff-base`, `make
-eco-revision`, `make eco-signoff`).
+the SLVT share and the clock check), each with its damaged case. Run r28 ran
+this target at commit `bc0ea64` in 135 minutes, with the base's stages kept
+by their stamps; in runs r26 and r27 the parts ran as separate make targets
+(`make signoff-base`, `make eco-revision`, `make eco-signoff`).
 
 Other targets:
 
@@ -203,7 +210,9 @@ GDS are never committed.
 
 The views in `views/` are those of run r26's layout (its LEF abstract came
 out equal to run r24's). `views/eco/` holds the ECO revision's, from run
-r27.
+r27. Run r28's `make signoff` at commit `bc0ea64` wrote both sets again
+into an emptied views folder, and they came out byte for byte equal to the
+committed ones.
 
 | view | file | how it is made |
 |---|---|---|
@@ -222,13 +231,13 @@ delay. The constraints are read without `set_driving_cell`, because
 ## Open items
 
 - Release 1.0 is not signed off, although `signoff run --release` passes
-  on both configurations: the own clock check misses insertion and
-  skew on both revisions (row `clock_tree`), and no single `make signoff`
-  has yet run from an empty build directory at one commit. Run r26 redid
-  only the finish stage on run r24's routed database, whose earlier stages
-  its stamps kept, and the sign-offs ran as `make signoff-base` and `make
-  eco-signoff` at commits `1d65f57` and `3115196`, which differ from
-  each other only in views, records and the pending list.
+  on both configurations (run r28, commit `bc0ea64`): the own clock check
+  misses insertion and skew on both revisions (row `clock_tree`).
+- No `make signoff` has run from an empty build directory. Run r28's, at
+  commit `bc0ea64`, kept the base's stages by their content stamps: run
+  r24's synthesis to detailed route, from an empty build directory at
+  commit `72bf522`, and run r26's finish stage on it. A full build takes
+  about eight hours on 14 threads.
 - Clock tree: insertion and skew stay open (SS 460.0 ps and 124.8 ps in
   run r26, limits 350 and 80). The plan's budget by level puts the loss in
   the root wire and in the delay buffers that pad the register tree to the
