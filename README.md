@@ -245,7 +245,14 @@ delay. The constraints are read without `set_driving_cell`, because
   the signal nets, mostly on M2 and M3, and `set_routing_layers -clock`
   changed none of their guides (`runs/r24_rebuild.rst`). Three attempts
   missed: r13's tree (368.1 and 88.3 ps, the best), gate clusters, and a
-  BUFx24 root (`runs/r15_full_route.rst`).
+  BUFx24 root (`runs/r15_full_route.rst`). A fourth, at the tree stage
+  only (`runs/r29_clock_tree_trials.rst`): `clk` on the north edge point
+  nearest its sinks and a clone of each clock gate beside each part of
+  its registers read SS 374.1 ps and 83.8 ps by the estimate (run r24's
+  tree stage: 418.9 and 90.0), still over both limits. The tree builder
+  still built two buffer levels under every clone. The scripts
+  (`flow/gate_clone.tcl`, `flow/clock_centre.py`) are committed but no
+  stage runs them yet, and the pin plan is unchanged.
 - The clock leaf split (run r26) made part of the `dir_ctrl.u_clock`
   branch later, and the first repair round, judged by the placement
   estimate, left hold at -33.6 ps by extraction; the second round mended
