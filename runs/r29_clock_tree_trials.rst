@@ -36,6 +36,8 @@ tC: pin north, no clones                    418.9 / 102.3   318.8 / 85.2    265.
 tA: pin north, 297 clones (24 regs, 50 um)  374.1 / 83.8    284.5 / 70.2    237.9 / 65.0
 tB: pin north, 499 clones (16 regs, 35 um),
 leaf clusters of 16 within 40 um            393.9 / 95.6    299.8 / 75.5    249.8 / 65.0
+tD: as tA, every gate ICGx4 SLVT, tree
+built for ``clk`` alone (``-clk_nets clk``)  327.1 / 90.7    254.0 / 77.5    214.9 / 69.8
 ==========================================  ==============  ==============  ==============
 
 Figures in ps; limits 350 and 80 at SS. ``cfg_clk`` passes in every
@@ -56,6 +58,15 @@ hold repair after the tree inserted 2,160 buffers in tA and 2,504 in tC.
   one level) and size the clones to drive their part directly.
 - Smaller parts and leaves (tB) gave more levels above the leaves and a
   later latest sink.
+- With no tree under the gates (tD, 2 threads), each ICGx4 gate drives
+  its part directly: insertion falls inside the limit at SS (327.1 ps),
+  but the gates are timed as plain sinks of the register tree, so their
+  registers come one gate delay late and skew rises to 90.7 ps. Hold
+  repair after the tree took 1,875 buffers (tA 2,160). That trial also
+  left ``cfg_clk`` without a tree (skew 40.3 ps at SS against 6.5), since
+  ``-clk_nets`` named ``clk`` alone: a flow change must name both clocks.
+  What remains is to balance the gates against the ungated leaf buffers,
+  for example by feeding each gate from one level above the leaves.
 
 What this run did not do
 ------------------------

@@ -27,4 +27,4 @@ r25,2026-12-21,commit 1c3e108 (eco/) on r24's final layout,"ECO revision to GDS 
 r26,2026-12-22,"commit 2c50abf, finish stage on r24's routed database (earlier stages kept by their stamps)","ECO stage with the clock leaf split (39 clones, 5 drivers removed) and two repair rounds, 50 swaps, a last route of 2 marker nets; sign-off at 1d65f57: SIGNOFF PASS, clock-pin slew 53.9 ps at TT",0.007103 (sign-off),,0.010574 (sign-off),0,0 (sign-off),8097.9,55511
 r27,2026-12-22,commit 2c50abf (eco/ as at 58f115e) on r26's final layout,"ECO revision to GDS and views: 373 repeaters, 0 moved, no flop added; held route of 1,641 nets clean; llc_ready -138.9 ps from sign-off's register, closed by 149 swaps; sign-off at 3115196: SIGNOFF PASS",0.00527 (sign-off),,0.010552 (sign-off),,0 (sign-off),8135.8,55882
 r28,2026-12-22,"commit bc0ea64, make signoff (base stages kept by their stamps, views folder emptied)","both revisions: views rebuilt byte for byte as committed, ECO layout byte for byte r27's; SIGNOFF PASS on rdir (29) and rdir_eco (30), own checks as r26 and r27 (clock check missed); --release passes on both",0.007103 / 0.00527 (sign-off),,0.010574 / 0.010552 (sign-off),,0 (sign-off),8097.9 / 8135.8,55511 / 55882
-r29,2026-12-22,"commit a73d01b from an empty build directory to placement; tree stages with trial hooks","clock tree trials: clk on the north edge point nearest the sinks, and 297 gate clones (tA): tree stage SS 374.1 ps / 83.8 ps, TT 284.5 / 70.2, FF 237.9 / 65.0 (run r24: SS 418.9 / 90.0); pin alone SS 418.9 / 102.3; no route",,,,,,,
+r29,2026-12-22,"commit a73d01b from an empty build directory to placement; tree stages with trial hooks","clock tree trials: clk on the north edge point nearest the sinks, and 297 gate clones (tA): tree stage SS 374.1 ps / 83.8 ps; with no tree under the gates (tD) 327.1 / 90.7, TT 284.5 / 70.2, FF 237.9 / 65.0 (run r24: SS 418.9 / 90.0); pin alone SS 418.9 / 102.3; no route",,,,,,,

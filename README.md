@@ -250,7 +250,8 @@ delay. The constraints are read without `set_driving_cell`, because
   nearest its sinks and a clone of each clock gate beside each part of
   its registers read SS 374.1 ps and 83.8 ps by the estimate (run r24's
   tree stage: 418.9 and 90.0), still over both limits. The tree builder
-  still built two buffer levels under every clone. The scripts
+  still built two buffer levels under every clone; with no tree under the
+  gates, insertion met the limit (327.1 ps) and skew did not (90.7 ps). The scripts
   (`flow/gate_clone.tcl`, `flow/clock_centre.py`) are committed but no
   stage runs them yet, and the pin plan is unchanged.
 - The clock leaf split (run r26) made part of the `dir_ctrl.u_clock`
