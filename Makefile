@@ -5,7 +5,7 @@ CONFIG := signoff/rdir.toml
 SIGNOFF := signoff run $(CONFIG)
 
 .PHONY: ci ci-flow bench model-test xcheck model layout-picture vt-check vt-check-case scan-sim scan-sim-case \
-        signoff signoff-base signoff-own bumps
+        signoff signoff-base signoff-checks signoff-own bumps
 
 # CI
 ci:
@@ -65,18 +65,34 @@ layout-picture:
 # Both revisions: the base from synthesis to GDS, then the ECO revision on the base's final layout. Each gets its
 # hand-off views, every sign-off check in both modes at every corner, and its own checks. Each step runs even when
 # an earlier one failed; the target fails if any did. RECORD=1 writes the runs' figures to runs/signoff.csv.
+# The ECO revision reads only the base's final layout, so it runs beside the base's views, sign-off and own
+# checks; the ECO's sign-off waits for both, so that the two sign-off runs never write runs/signoff.csv at once.
+# Each part's log in build/signoff_parts/ starts and ends with its UTC time.
 FINAL_ODB = $(RESULTS)/6_final.odb
+PARTS = $(RDIR_ROOT)/build/signoff_parts
+
+# $(call part,NAME,TARGETS): a make run whose output goes to its own log, between time stamps
+part = ( mkdir -p $(PARTS); echo "START $(1) $$(date -u +%FT%TZ)" > $(PARTS)/$(1).log; \
+         $(MAKE) $(2) >> $(PARTS)/$(1).log 2>&1; rc=$$?; \
+         echo "END $(1) $$(date -u +%FT%TZ) exit $$rc" >> $(PARTS)/$(1).log; tail -3 $(PARTS)/$(1).log; exit $$rc )
 
 signoff:
+	$(call part,base_final,final)
 	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) eco-revision && $(MAKE) eco-signoff || status=1; \
+	$(call part,base_signoff,signoff-checks) & base=$$!; \
+	$(call part,eco_revision,eco-revision) & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco && { $(call part,eco_signoff,eco-signoff) || status=1; } || status=1; \
 	exit $$status
 
 signoff-base:
 	$(MAKE) final
+	$(MAKE) signoff-checks
+
+# The base's views (a session for each Liberty corner, side by side), its sign-off and its own checks
+signoff-checks:
 	status=0; \
-	$(MAKE) views bumps || status=1; \
+	$(MAKE) -j3 views bumps || status=1; \
 	$(SIGNOFF) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
