@@ -10,11 +10,15 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# A routed database is extracted; before routing the clock wires are estimated on M5 (flow/parasitics.tcl)
+# A routed database is extracted; a globally routed one is estimated from its guides, each wire on the layer
+# that the global router gave it; before routing the clock wires are estimated on M5 (flow/parasitics.tcl)
 set block [ord::get_db_block]
 set routed 0
+set guided 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { set routed 1; break }
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+  if {[llength [$net getGuides]]} { set guided 1 }
 }
 if {$routed} {
   # Extracted parasitics reach the timer only through a SPEF: without it the wires read as ideal, and the
@@ -23,6 +27,8 @@ if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/clock_skew_$clock_corner.spef
   read_spef $::env(OBJECTS_DIR)/clock_skew_$clock_corner.spef
+} elseif {$guided} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -92,12 +92,14 @@ export CAP_MARGIN = 20
 # CLOCK TREE
 # An SLVT BUFx12 tree with leaf clusters of up to 24 sinks within 60 um: the LVT tree with the default clusters
 # reached 434 ps at the slow corner. CTS_ARGS replaces the flow's own arguments.
-# The 75 clock gates get a tree of their own, and the register tree is padded with delay buffers to its
-# latency. Gate clusters of up to 10 within 80 um cut the skew at SS from 108.6 to 94.3 ps on the placement
-# of run r14, before hold repair.
+# The tree is built for the nets of the two clock ports alone, so that the clock gates, cloned beside their
+# registers by flow/pre_cts.tcl, stand at the leaf level with no tree of their own; their clusters are of up
+# to 10 gates within 80 um. Buffers stand at most 40 um apart along the tree's wires: without them the tree
+# stage of run r30 read 327.1 ps and 90.7 ps at SS (flow variant tF), with them 311.3 ps and 73.9 ps (tK).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 24 -sink_clustering_max_diameter 60 \
                   -macro_clustering_size 10 -macro_clustering_max_diameter 80 \
-                  -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
+                  -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
+                  -clk_nets {clk cfg_clk} -distance_between_buffers 40
 export PRE_CTS_TCL = $(RDIR_FLOW)/pre_cts.tcl
 # The SDC is read again after the tree, so that port budgets count from the built tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1

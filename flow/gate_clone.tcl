@@ -9,8 +9,7 @@
 # The registers of one gate are split at the median of the longer side of their box until each part holds at
 # most gate_cluster_size registers within gate_cluster_span um on either side, the limits of the tree's own
 # leaf clusters. Each part gets a gate of the same cell with the same clock, enable and test enable, at the
-# centre of its registers; the detailed placement after the tree legalizes them. To be sourced at the end
-# of flow/pre_cts.tcl; no stage sources it yet. Run r29 sourced it there in a trial hook.
+# centre of its registers; the detailed placement after the tree legalizes them. Sourced by flow/pre_cts.tcl.
 
 set ::gate_cluster_size 24
 set ::gate_cluster_span 50.0

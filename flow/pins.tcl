@@ -66,6 +66,17 @@ if {$north_pitch < 2 * $track_pitch} { error "north edge holds [llength $north] 
 set north_start [expr {$core_lx + $clearance + ($north_room - $north_pitch * [llength $north]) / 2}]
 place_edge north $north $north_start $north_pitch
 
+# CLOCK: the north edge point nearest the centre of the clock sinks, x 128.6 um by flow/clock_centre.py on the
+# placement of run r29 (y 111.1 um, 59.0 um below the north edge; east 124.3, south 111.1 and west 128.6 um
+# away), midway between the two north pins nearest it. The pin no longer enters mid-west, 250 um from the
+# replica tag group's registers.
+set clock_centre_x 128.6
+set clock_slot [expr {round(($clock_centre_x - $north_start) / $north_pitch - 0.5)}]
+if {$clock_slot < 0 || $clock_slot + 1 >= [llength $north] || [lindex $north $clock_slot] eq "" || [lindex $north [expr {$clock_slot + 1}]] eq ""} {
+  error "the clock pin's place at x $clock_centre_x is not between two north pins"
+}
+place_edge north clk [expr {$north_start + ($clock_slot + 0.5) * $north_pitch}] 0
+
 # EAST: LLC pipeline, within 36 um in the middle between the keep-out and the replica tag group, so that the
 # output buffer at the pins stays compact
 set east [concat llc_valid llc_ready [lreverse [bus llc_data 72]]]
@@ -76,9 +87,9 @@ if {$east_pitch * [llength $east] > $east_high - $east_low} { error "east edge h
 set east_start [expr {($east_low + $east_high + $east_pitch * ([llength $east] - 1)) / 2}]
 place_edge east $east $east_start [expr {-$east_pitch}]
 
-# WEST: register port at the top, clock and reset below it, scan lowest, all above the directory comb
+# WEST: register port at the top, reset below it, scan lowest, all above the directory comb
 set west [concat cfg_clk cfg_rst_n cfg_req cfg_we [bus cfg_addr 8] [bus cfg_wdata 32] cfg_ack [bus cfg_rdata 32] \
-  {scan_in[7]} {scan_out[7]} {"" "" "" ""} rst_n clk {"" "" "" ""} \
+  {scan_in[7]} {scan_out[7]} {"" "" "" ""} rst_n "" {"" "" "" ""} \
   scan_en [lrange [bus scan_in 8] 0 6] [lrange [bus scan_out 8] 0 6]]
 set west_low [expr {$core_ly + $dir_height + $clearance}]
 set west_high [expr {$core_uy - $clearance}]

@@ -5,3 +5,23 @@
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { [$inst findITerm clk] disconnect }
 }
+
+# CLOCK GATES AT THE LEAF LEVEL
+# Each clock gate is cloned beside each cluster of its registers (flow/gate_clone.tcl), and the tree is built
+# for the two clock ports' nets alone (CTS_ARGS -clk_nets in flow/config.mk), so no tree is built under a
+# gate: each gate drives its part of at most 24 registers within 50 um itself, as a leaf buffer of the
+# register tree does, and the tree builder balances the gates against the leaf buffers. The gates are
+# ICGx4 in SLVT, the drive of the tree's BUFx12 leaves being out of reach of the ICGx1 that synthesis maps.
+# On run r30's placement this took the tree stage from 418.9 ps of insertion and 90.0 ps of skew at SS to
+# 311.3 ps and 73.9 ps (flow variants tF and tK of that run's record).
+source $::env(RDIR_FLOW)/gate_clone.tcl
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+if {$gate_master eq "NULL"} { error "ICGx4_ASAP7_75t_SL is not in the libraries" }
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "CLOCK GATES: $gates gates are ICGx4_ASAP7_75t_SL"

@@ -16,7 +16,8 @@ ROUTING_LAYERS = ("M2", "M7")
 PIN_SIDES = [
     (r"^mesh_(in|out)_", "north"),
     (r"^llc_", "east"),
-    (r"^(cfg_|scan_|clk$|rst_n$)", "west"),
+    (r"^(cfg_|scan_|rst_n$)", "west"),
+    (r"^clk$", "north"),
 ]
 SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
 CHAINS = 8
