@@ -423,8 +423,8 @@ interface.
      - span for pins (um)
      - pitch (um)
    * - north
-     - ``mesh_in_*``, ``mesh_out_*``
-     - 295
+     - ``mesh_in_*``, ``mesh_out_*``, ``clk``
+     - 296
      - 234 to 252
      - 135 to 153, west of the replica tag group
      - 0.46 to 0.52
@@ -435,8 +435,8 @@ interface.
      - 36, in the middle of the 99 to 111 between the keep-out and the replica tag group
      - 0.48
    * - west
-     - ``clk``, ``rst_n``, ``cfg_*``, ``scan_*``
-     - 96
+     - ``rst_n``, ``cfg_*``, ``scan_*``
+     - 95
      - 156 to 168
      - 72 to 84, above the comb
      - 0.75 to 0.88
@@ -580,7 +580,7 @@ estimate that the early global-route trial of the ECO checks.
 Clocks, resets and test
 -----------------------
 
-- ``clk``: 1.176 ns, from the west edge. Insertion delay at most 350 ps and
+- ``clk``: 1.176 ns, from the north edge (Clock tree). Insertion delay at most 350 ps and
   skew at most 80 ps over all sinks, macros included, at all corners.
 - ``cfg_clk``: 10 ns, asynchronous to ``clk``.
 - Modes: ``func``, and ``shift`` with ``scan_en`` at 1 and both clocks at
@@ -643,66 +643,91 @@ The directory pipeline registers that load every second cycle (issue, A, C,
 U and write data), the PWT entries and the inbound buffers are clocked through
 ``rdir_clock_gate`` (ICGx1, test enable on ``scan_en``). The synchronized
 reset is ORed into each gate's enable, so a gated register still sees its
-synchronous reset.
+synchronous reset. Before the clock tree each gate is cloned beside each
+cluster of its registers and made an ICGx4 (Clock tree).
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the west edge, and its 9,101 register sinks
-spread 250 um east, to the replica tag group in the north-east corner. The
-limits are 350 ps of insertion and 80 ps of skew at SS on the routed tree, and
-60 ps of clock-pin slew at TT. The tree is built from SLVT BUFx12 on M5
-(19 ohm/um, set by ``set_wire_rc -clock``), and the SRAM clock pins hang on the
-register tree after it is built.
+The limits are 350 ps of insertion and 80 ps of skew at SS on the routed
+tree, and 60 ps of clock-pin slew at TT. The tree is built from SLVT BUFx12,
+estimated on M5 (19 ohm/um, set by ``set_wire_rc -clock``), and the SRAM
+clock pins hang on the register tree after it is built.
 
-The tree builder makes one tree for the 75 clock gates and one for the
-ungated registers, and pads the register tree's root with delay buffers to
-the gated branches' latency. The budget by level, against the traced path to
-the latest sink of the trial tree on run r14's first placement, before hold repair, at SS:
+- Pin. ``clk`` enters on the north edge at the point nearest the centre of
+  its 9,103 sinks (x 128.6 um, y 111.1 um by ``flow/clock_centre.py`` on a
+  placement; 59.0 um below the north edge, 111.1 to 128.6 um from the
+  others), midway between two ``mesh_out`` pins. ``rst_n`` and ``cfg_clk``
+  stay on the west edge with the register port and scan. Until run r29 the
+  pin was mid-west, 250 um from the replica tag group's registers.
+- Gates. Each of the 75 clock gates is cloned beside each cluster of its
+  registers, at most 24 registers within 50 um (372 gates), and the gates
+  are ICGx4 in SLVT. The tree is built for the nets of the ``clk`` and
+  ``cfg_clk`` ports alone, so no tree is built under a gate: each gate
+  drives its registers itself, as a leaf buffer does, and stands at the
+  leaf level. Before, the tree builder built a subtree under each gate and
+  padded the register tree with three delay buffers (80.8 ps) to the gated
+  branches' latency.
+- Wires. Buffers stand at most 40 um apart along the tree's wires.
+
+The budget by level, against the path to the latest sink
+(``dir_ctrl.g_pair[2].way_pair.write_pending``, a falling-edge register) on
+run r30's placement, at SS, traced on the tree stage's placement estimate
+before hold repair (flow variant tK of that run), with run r14's trace of the
+earlier plan:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - budget (ps)
+     - run r30, tK (ps)
      - run r14 (ps)
-   * - root wire and first buffer, pin to about 30 um in
+   * - root wire and first buffer
      - 60
+     - 78.2 (59 um from the north pin)
      - 80.5
    * - delay buffers that balance against the gated branches
      - 40
+     - none
      - 80.8 (three)
    * - trunk and branches
      - 150
+     - 136.0 (four levels)
      - 153.0 (five levels)
-   * - leaf buffer (clusters of 24 sinks within 60 um)
+   * - leaf buffer and its input wire
      - 50
+     - 77.6 (an 88 um wire at 111 ps of slew into it)
      - 60.6
    * - leaf wire to the pin; a falling-edge sink counts its own edge
      - 20
+     - 19.5
      - 35.4
-   * - routed wires over placement estimates
+   * - insertion, latest sink, tree stage
+     - 320
+     - 311.3
+     - 410.3
+   * - global route over the tree stage
      - 30
-     - not in this trace (12.7 in run r13)
-   * - insertion, latest sink
-     - 350
-     - 410.3 (placement estimate)
+     - 62.5 (373.8 at the global route)
+     - not traced
 
-The root wire and the delay buffers take 161 ps where the budget gives 100,
-so the tree misses its insertion limit there. The gated branches set the
-latency that the register tree is padded to (``dir_ctrl.u_gate`` reaches its
-sinks 104 ps after the gate), so gates placed beside their sinks, with small
-subtrees, shorten every branch of the register tree too.
+The tree stage of run r30 reads 311.3 ps of insertion and 73.9 ps of skew at
+SS, inside both limits; the plan of run r26 reads 418.9 and 90.0 on the same
+placement. At the global route, where the leaf nets lie on the signal layers
+(the global router applies the clock layers to the tree's inner nets only),
+the new tree reads 373.8 and 119.4 (run r26's plan: 491.3 and 138.5), so it
+still misses both limits before the detailed route. What is left: the leaf
+wires on M2 and M3, and a few leaf buffers that the tree builder places far
+from the branch that feeds them, such as the 88 um wire above.
 
 Clock-pin slew at TT is set by the leaf nets. On the routed tree of run r15,
 the 47 pins over 60 ps sat on four leaf nets whose sinks spanned 55 to 110 um
 (half perimeter), each with about 100 um of M2 to M4, while no leaf net that
-spanned under 40 um came within 10 ps of the limit. Splitting every leaf net
-over 40 um after the tree, with a twin of its buffer at the centre of its far
-half fed from the same net, was tried in run r19 (40 of 359 nets). The
-twins' feed wires, timed on M5 after the tree and on their global routes
-afterwards, moved their sinks' clock so far that hold repair after global
-routing stalled at -33.5 ps on a scan input, so the split was dropped.
+spanned under 40 um came within 10 ps of the limit. The ECO stage splits the
+leaf nets with a pin over the goal on the routed tree
+(``flow/clock_split.tcl``); a split after the tree, tried in run r19, moved
+the sinks' clock so far by the global route that hold repair stalled.
 
 Power grid and IR drop
 ----------------------
