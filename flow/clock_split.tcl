@@ -19,6 +19,11 @@
 # r24, clknet_4_8__leaf_dir_ctrl.g_pair[3].way_pair.a_clock: 12 sinks round x = 177 um, driver at x =
 # 205 um, 72.8 ps at the slow corner): a group whose centre lies further from the driver than the reach
 # gets a clone too, and a driver left without sinks is removed.
+#
+# The clock gates drive their registers directly (flow/pre_cts.tcl), so a gate's net is a leaf net too. In
+# the first try of run r30, 232 of the 233 nets over the goal were gate nets, at up to 113.4 ps with an ICGx4.
+# Such a gate is made an ICGx8DC first, and its clones take its clock, enable and test enable nets.
+set ::clock_gate_strong ICGx8DC_ASAP7_75t_SL
 
 # Sinks as {iterm x y}, split by place into groups that each span at most span_um (half-perimeter) and have
 # no gap of gap_um or more between neighbours along their longer side
@@ -76,6 +81,7 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
   puts "Clock split: [dict size $over] leaf nets with a clock pin over $goal_ps ps at the slow corner"
   set clones 0
   set removed 0
+  set upsized 0
   set opened {}
   dict for {name slew} $over {
     set net [sta::sta_to_db_net [get_nets $name]]
@@ -100,15 +106,21 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
     }
     set driver_inst [$driver getInst]
     set master [$driver_inst getMaster]
+    if {[string match ICG* [$master getName]] && [$master getName] ne $::clock_gate_strong} {
+      $driver_inst swapMaster [[ord::get_db] findMaster $::clock_gate_strong]
+      set master [$driver_inst getMaster]
+      incr upsized
+    }
     set inputs [lmap mterm [$master getMTerms] {
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
       set mterm
     }]
-    if {[llength $inputs] != 1 || ![string match BUF* [$master getName]]} {
-      puts [format "Clock split: %s (%.1f ps) is driven by %s, not a buffer, left as it is" $name $slew [$master getName]]
+    if {!([llength $inputs] == 1 && [string match BUF* [$master getName]]) && ![string match ICG* [$master getName]]} {
+      puts [format "Clock split: %s (%.1f ps) is driven by %s, neither a buffer nor a clock gate, left as it is" \
+        $name $slew [$master getName]]
       continue
     }
-    set input_net [[$driver_inst findITerm [[lindex $inputs 0] getName]] getNet]
+    set input_nets [lmap mterm $inputs { [$driver_inst findITerm [$mterm getName]] getNet }]
     set groups [clock_sink_groups $sinks $span_um $gap_um]
     lassign [$driver getAvgXY] found dx dy
     set dx [expr {double($dx) / $dbu}]
@@ -143,7 +155,7 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
       set clone [odb::dbInst_create $block $master "clksplit_$clones"]
       set clone_net [odb::dbNet_create $block "clknet_split_$clones"]
       $clone_net setSigType CLOCK
-      [$clone findITerm [[lindex $inputs 0] getName]] connect $input_net
+      foreach mterm $inputs input_net $input_nets { [$clone findITerm [$mterm getName]] connect $input_net }
       [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
       foreach sink $group {
         set iterm [lindex $sink 0]
@@ -159,7 +171,7 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
     }
     puts [format "Clock split: %s (%.1f ps, %d sinks) in %d groups, nearest %.1f um from the driver, %d sinks moved to clones of %s" \
       $name $slew [llength $sinks] [llength $groups] $nearest $moved [$master getName]]
-    lappend opened $input_net
+    lappend opened {*}$input_nets
     if {$kept < 0} {
       # The driver drives nothing now: it goes, with its net
       odb::dbInst_destroy $driver_inst
@@ -176,6 +188,6 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
       incr destroyed
     }
   }
-  puts "Clock split: $clones clones added, $removed drivers removed, $destroyed wires opened"
+  puts "Clock split: $clones clones added, $upsized clock gates made $::clock_gate_strong, $removed drivers removed, $destroyed wires opened"
   return $clones
 }
