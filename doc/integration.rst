@@ -138,7 +138,10 @@ Pin sides
    * - ``llc_*``
      - east, within 36 um at the middle of the edge
      - south, west half, at the mouths of way-pair channels 0 and 1, in the LLC pipeline's order
-   * - ``clk``, ``rst_n``, ``cfg_*``, ``scan_*``
+   * - ``clk``
+     - north, at x = 128.46 um on M5, between two ``mesh_out`` pins, the edge point nearest the centre of its sinks
+     - unchanged
+   * - ``rst_n``, ``cfg_*``, ``scan_*``
      - west, above the directory macros
      - unchanged
 
