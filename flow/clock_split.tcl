@@ -106,9 +106,12 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
     }
     set driver_inst [$driver getInst]
     set master [$driver_inst getMaster]
+    # A new master moves the gate's pins, so all its nets are routed again
+    set resized 0
     if {[string match ICG* [$master getName]] && [$master getName] ne $::clock_gate_strong} {
       $driver_inst swapMaster [[ord::get_db] findMaster $::clock_gate_strong]
       set master [$driver_inst getMaster]
+      set resized 1
       incr upsized
     }
     set inputs [lmap mterm [$master getMTerms] {
@@ -121,6 +124,7 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
       continue
     }
     set input_nets [lmap mterm $inputs { [$driver_inst findITerm [$mterm getName]] getNet }]
+    if {$resized} { lappend opened {*}$input_nets }
     set groups [clock_sink_groups $sinks $span_um $gap_um]
     lassign [$driver getAvgXY] found dx dy
     set dx [expr {double($dx) / $dbu}]
@@ -141,6 +145,7 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
     if {[llength $groups] < 2 && $kept == 0} {
       puts [format "Clock split: %s (%.1f ps), %d sinks within %.0f um and %.1f um from the driver, left as it is" \
         $name $slew [llength $sinks] $span_um $nearest]
+      if {$resized} { lappend opened $net }
       continue
     }
     set index 0
