@@ -115,7 +115,7 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
       incr upsized
     }
     set inputs [lmap mterm [$master getMTerms] {
-      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
       set mterm
     }]
     if {!([llength $inputs] == 1 && [string match BUF* [$master getName]]) && ![string match ICG* [$master getName]]} {
