@@ -20,10 +20,10 @@
 # 205 um, 72.8 ps at the slow corner): a group whose centre lies further from the driver than the reach
 # gets a clone too, and a driver left without sinks is removed.
 #
-# The clock gates drive their registers directly (flow/pre_cts.tcl), so a gate's net is a leaf net too. In
-# the first try of run r30, 232 of the 233 nets over the goal were gate nets, at up to 113.4 ps with an ICGx4.
-# Such a gate is made an ICGx8DC first, and its clones take its clock, enable and test enable nets.
-set ::clock_gate_strong ICGx8DC_ASAP7_75t_SL
+# The clock gates drive their registers directly (flow/pre_cts.tcl), so a gate's net is a leaf net too, and
+# a gate's clones take its clock, enable and test enable nets. The gate keeps its cell: made an ICGx8DC
+# (5.9 fF on its clock pin against 2.2), 232 gates and their clones overloaded the nets that feed them in
+# run r30, with 394 ps of slew at a clone's clock pin and 438 ps on the test enable nets after the route.
 
 # Sinks as {iterm x y}, split by place into groups that each span at most span_um (half-perimeter) and have
 # no gap of gap_um or more between neighbours along their longer side
@@ -81,7 +81,6 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
   puts "Clock split: [dict size $over] leaf nets with a clock pin over $goal_ps ps at the slow corner"
   set clones 0
   set removed 0
-  set upsized 0
   set opened {}
   dict for {name slew} $over {
     set net [sta::sta_to_db_net [get_nets $name]]
@@ -106,14 +105,6 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
     }
     set driver_inst [$driver getInst]
     set master [$driver_inst getMaster]
-    # A new master moves the gate's pins, so all its nets are routed again
-    set resized 0
-    if {[string match ICG* [$master getName]] && [$master getName] ne $::clock_gate_strong} {
-      $driver_inst swapMaster [[ord::get_db] findMaster $::clock_gate_strong]
-      set master [$driver_inst getMaster]
-      set resized 1
-      incr upsized
-    }
     set inputs [lmap mterm [$master getMTerms] {
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
       set mterm
@@ -124,7 +115,6 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
       continue
     }
     set input_nets [lmap mterm $inputs { [$driver_inst findITerm [$mterm getName]] getNet }]
-    if {$resized} { lappend opened {*}$input_nets }
     set groups [clock_sink_groups $sinks $span_um $gap_um]
     lassign [$driver getAvgXY] found dx dy
     set dx [expr {double($dx) / $dbu}]
@@ -145,7 +135,6 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
     if {[llength $groups] < 2 && $kept == 0} {
       puts [format "Clock split: %s (%.1f ps), %d sinks within %.0f um and %.1f um from the driver, left as it is" \
         $name $slew [llength $sinks] $span_um $nearest]
-      if {$resized} { lappend opened $net }
       continue
     }
     set index 0
@@ -193,6 +182,6 @@ proc split_clock_leaves {block goal_ps span_um gap_um reach_um} {
       incr destroyed
     }
   }
-  puts "Clock split: $clones clones added, $upsized clock gates made $::clock_gate_strong, $removed drivers removed, $destroyed wires opened"
+  puts "Clock split: $clones clones added, $removed drivers removed, $destroyed wires opened"
   return $clones
 }

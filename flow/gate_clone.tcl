@@ -7,12 +7,14 @@
 # that with three delay buffers (80.8 ps at SS).
 #
 # The registers of one gate are split at the median of the longer side of their box until each part holds at
-# most gate_cluster_size registers within gate_cluster_span um on either side, the limits of the tree's own
-# leaf clusters. Each part gets a gate of the same cell with the same clock, enable and test enable, at the
+# most gate_cluster_size registers within gate_cluster_span um on either side. Each part gets a gate of the same cell with the same clock, enable and test enable, at the
 # centre of its registers; the detailed placement after the tree legalizes them. Sourced by flow/pre_cts.tcl.
 
-set ::gate_cluster_size 24
-set ::gate_cluster_span 50.0
+# An ICGx4 drives its part without a buffer, so parts are smaller than the tree's own leaf clusters (24
+# sinks within 60 um): with parts of 24 within 50 um, 232 gate nets of run r30's first route read over 52 ps
+# at SS, up to 113.4 ps, against the 60 ps that sign-off allows at TT.
+set ::gate_cluster_size 12
+set ::gate_cluster_span 20.0
 
 proc gate_clone_split {sinks} {
   # sinks: list of {iterm x y}; returns a list of parts, each a list of the same form
