@@ -1,19 +1,19 @@
 name,figure,value
 rdir,bench_request_interval_cycles,2
 rdir,bench_write_latency_cycles,8
-rdir,cell_area_um2,8097.88
+rdir,cell_area_um2,8121.91
 rdir,core_area_um2,41215.6
 rdir,die_area_um2,43024.4
 rdir,excepted_endpoints,656
 rdir,exceptions,15
-rdir,hold_slack_ns,0.010574
+rdir,hold_slack_ns,0.009885
 rdir,max_delays_ns,11.176
 rdir,period_ns,1.176
-rdir,power_mw,72.5322
-rdir,setup_slack_ns,0.007103
+rdir,power_mw,74.3781
+rdir,setup_slack_ns,0.007189
 rdir,synth_cells,49855
-rdir,timed_endpoints,39990
-rdir,wire_length_um,697459
+rdir,timed_endpoints,41948
+rdir,wire_length_um,689010
 rdir_eco,bench_request_interval_cycles,2
 rdir_eco,bench_write_latency_cycles,8
 rdir_eco,cell_area_um2,8135.77
