@@ -162,6 +162,74 @@ shows it or clears it.
      - * message model (deadlock check)
        * no bench run, since the rule binds the LLC pipeline
 
+Clock plan of run r30
+---------------------
+
+The clock plan of run r30 (``clk`` on the north edge, gates cloned beside
+their registers at the leaf level, buffers 40 um apart; plan, Clock tree) was
+reviewed from the requirements and the plan alone, before its route. Each
+finding names the check that answers it and that check's result in run r30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 28 24
+
+   * - id
+     - severity
+     - case
+     - answer
+     - covered by
+   * - C1
+     - high
+     - A gate drives up to 24 registers over up to 50 um itself. Leaf nets of 55 to 110 um broke the 60 ps clock-pin slew at TT in run r15, with a BUFx12 driver, and an ICGx4 is weaker.
+     - shown: after the first route, 232 gate nets had a pin over the 52 ps goal at SS, at up to 113.4 ps. Gate parts are now at most 12 registers within 20 um (1,054 gates), and the ECO stage clones a gate over the goal beside each group of its registers, as it splits buffer leaves. Making such gates ICGx8DC overloaded their feed nets and was dropped.
+     - sign-off clock-pin slew at TT, run r30: 48.3 ps, 0 of 9,146 pins over (limit 60)
+   * - C2
+     - high
+     - The plan's own figures miss both clock limits at the global route (373.8 ps and 119.4 ps at SS), and the routed wires and hold repair come on top. A root wire of 59 um and an 88 um branch wire stand in the trace.
+     - shown: the tree misses at the global route (run r30: 371.3 ps and 118.6 ps at SS). It is routed as the better of the trees tried, since run r26's plan reads 491.3 ps and 138.5 ps at the global route on the same placement, and the ``clock_tree`` pending row stays.
+     - ``make clock-check`` on the tree stage, the global route and the final layout, run r30: SS 348.2 ps and 112.4 ps on the final layout, skew missed
+   * - C3
+     - medium
+     - If the tree builder times a gate's clock pin as a sink, every gated register comes one gate delay late, against the ungated registers next to it.
+     - cleared for the tree stage: on the trial tree without buffer spacing (run r30, variant tF) the gated registers arrive earlier, not later (median 262.1 ps against 272.3 ps at SS), and the latest sinks are ungated falling-edge registers. Hold at FF is sign-off's.
+     - sign-off hold at FF, run r30: +9.9 ps in func and in shift mode at FF
+   * - C4
+     - medium
+     - The scan chains are restitched by clock leaf after the tree, and the gate nets are leaves that the tree builder did not make. Every clone needs its test enable on ``scan_en``.
+     - The restitch runs after the tree on the built nets. The floorplan and scan check counts the test enables of all gates.
+     - scan shift simulation and floorplan and scan check on the final layout, and sign-off hold in shift mode, run r30: the shift passes on 8 chains, and all 1,054 gates take ``scan_en``
+   * - C5
+     - medium
+     - A north ``clk`` sits inside the ``mesh_out`` row, and the tile must bring its clock to the mesh stop's side. The documents give neither the tile's clock entry nor the mesh stop's pin order.
+     - open: the integration notes and the LEF give the pin (x = 128.46 um on M5, midway between two ``mesh_out`` pins 0.432 um apart). Whether the tile can deliver the clock there is the tile's decision.
+     - floorplan and scan check (pin sides); no check covers coupling onto the clock pin
+   * - C6
+     - medium
+     - The plan does not show that the pin move pays. The root level moved only from 80.5 ps to 78.2 ps.
+     - partly shown: the pin alone moved no insertion (run r29, variant tC: 418.9 ps at SS). Gates at the leaf level with the pin left on the west edge were not built, so the pin's own share of the gain is not known.
+     - not run
+   * - C7
+     - medium
+     - The plan's pin table, clock notes and clock gating notes still put ``clk`` on the west edge, and the budget table lacked a cell.
+     - fixed in the plan (Pins, Clocks, resets and test, Clock gating, Clock tree).
+     - documentation only
+   * - C8
+     - medium
+     - The ECO revision freezes the tree, so any split of a gate net must happen in the base, and equivalence must map the many gate cells to the 75 gates of the RTL.
+     - The split runs in the base's ECO stage only. The ECO revision keeps the base's tree and is checked by its ``[frozen]`` section and equivalence with the base's netlist.
+     - ``rdir`` and ``rdir_eco`` sign-off (RTL comparison, equivalence, frozen parts), run r30: RTL comparison, equivalence and frozen parts pass on both
+   * - C9
+     - low
+     - Each enable now drives about five gates (372 for 75), up to 150 um apart, and the gate of the falling-edge write data registers latches its enable half a cycle before the capture.
+     - The clock gating setup and hold checks are part of sign-off's timing at SS and FF in both modes.
+     - sign-off setup at SS and hold at FF, run r30: base +7.2 ps at SS; ECO revision -4.1 ps on ``llc_ready``, not on a gate
+   * - C10
+     - low
+     - Every tree buffer now toggles every cycle, and several hundred ICGx4 and ICGx8DC cells in SLVT are added.
+     - The SLVT share check and sign-off's power and IR drop measure it.
+     - SLVT share and sign-off power and IR drop, run r30: SLVT 10.4% of 54,237 cells, 74.4 mW, IR drop 0.92%
+
 Model counterexamples
 ---------------------
 

@@ -51,14 +51,14 @@ each revision carry its latency.
      - base revision
      - ECO revision
    * - SS
-     - 460.0 (run r26; 458.5 in run r24)
-     - 460.4 (run r27)
+     - 348.2 (run r30; 460.0 in run r26)
+     - 349.7 (run r30; 460.4 in run r27)
    * - TT
-     - 363.6 (run r26; 362.3 in run r24)
-     - 364.0 (run r27)
+     - 280.9 (run r30; 363.6 in run r26)
+     - 282.2 (run r30; 364.0 in run r27)
    * - FF
-     - 310.3 (run r26; 309.0 in run r24)
-     - 310.6 (run r27)
+     - 245.4 (run r30; 310.3 in run r26)
+     - 246.5 (run r30; 310.6 in run r27)
 
 The plan keeps 10 ps of hold inside the block, because flat timing of the
 tile reads hold inside a block 4 to 6 ps worse than the block alone.
@@ -70,58 +70,9 @@ tile reads hold inside a block 4 to 6 ps worse than the block alone.
      - base revision
      - ECO revision
    * - FF
-     - +10.6 (run r26; +8.3 in run r24)
-     - +10.6 (run r27; +8.5 by the ECO stage's extraction in run r25)
+     - +9.9 (run r30; +10.6 in run r26)
+     - +9.4 (run r30; +10.6 in run r27)
 
-The ECO stage adds hold buffers wherever its extraction reads less than
-11 ps at FF, in two rounds (the second by the extraction of the first
-round's route), and then slows cells by threshold where a path still has
-less than 10 ps. Run r26's layout reads +10.6 ps at sign-off, so the tile
-can count on the 10 ps that the plan keeps inside the block.
-
-``rst_n`` and ``cfg_rst_n`` are each synchronized by two flops in their own
-domain and reset the registers synchronously. Each clock must therefore run
-while its reset is low, and each reset must stay low for at least four cycles
-of its own clock.
-
-Legal reset sequences
----------------------
-
-Chip reset
-  ``rst_n`` and ``cfg_rst_n`` are low together with the mesh stop and all
-  other slices, and may be released in any order. After ``rst_n`` is released
-  the block sweeps its macros for 256 cycles, sets ``INIT_DONE``, returns its
-  credits and answers the register port.
-
-Core reset alone
-  ``rst_n`` only, with ``cfg_clk`` running. Before asserting it, the system
-  must stop sending FWD flits to this slice and wait until all those already
-  sent have been acknowledged, flush all replicas of this slice's lines from
-  the other slices, and invalidate this slice's reserved LLC ways. The mesh
-  stop resets its credit state for the block together with ``rst_n`` and
-  discards the INV_ACKs addressed to the block that are in flight at the
-  reset. A
-  register access in progress waits and completes once ``INIT_DONE`` is set.
-
-Register port reset alone
-  ``cfg_rst_n`` only, at any time. The access in progress is abandoned, and a
-  write that had already reached the core may have taken effect. The master
-  starts again once ``cfg_ack`` is low. Core traffic goes on.
-
-Credit bring-up
----------------
-
-1. While the block is in reset or sweeping, the mesh stop keeps
-   ``mesh_in_valid`` low, and credit pulses sent to the block are lost.
-2. The block pulses ``mesh_in_credit`` at 3'b111 for four cycles, four credits
-   of each inbound class.
-3. After the first of those pulses, the mesh stop sends its FWD and RSP
-   credits. It must grant at least 4 of each, never more than 15 outstanding,
-   and return each within 4 cycles of the flit leaving.
-
-With 4 FWD credits the block keeps one request every two cycles as long as a
-request sends at most one FWD flit. A run of recalling misses, which send two,
-goes at one request every 3.5 cycles.
 
 Pin sides
 ---------

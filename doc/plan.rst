@@ -661,8 +661,9 @@ clock pins hang on the register tree after it is built.
   stay on the west edge with the register port and scan. Until run r29 the
   pin was mid-west, 250 um from the replica tag group's registers.
 - Gates. Each of the 75 clock gates is cloned beside each cluster of its
-  registers, at most 24 registers within 50 um (372 gates), and the gates
-  are ICGx4 in SLVT. The tree is built for the nets of the ``clk`` and
+  registers, at most 12 registers within 20 um (1,054 gates in run r30),
+  and the gates are ICGx4 in SLVT. With 24 registers within 50 um (372
+  gates), 232 gate nets read over 52 ps of clock slew at SS once routed. The tree is built for the nets of the ``clk`` and
   ``cfg_clk`` ports alone, so no tree is built under a gate: each gate
   drives its registers itself, as a leaf buffer does, and stands at the
   leaf level. Before, the tree builder built a subtree under each gate and
@@ -712,12 +713,15 @@ earlier plan:
      - 62.5 (373.8 at the global route)
      - not traced
 
-The tree stage of run r30 reads 311.3 ps of insertion and 73.9 ps of skew at
-SS, inside both limits; the plan of run r26 reads 418.9 and 90.0 on the same
-placement. At the global route, where the leaf nets lie on the signal layers
-(the global router applies the clock layers to the tree's inner nets only),
-the new tree reads 373.8 and 119.4 (run r26's plan: 491.3 and 138.5), so it
-still misses both limits before the detailed route. What is left: the leaf
+The tree stage of run r30's trial reads 311.3 ps of insertion and 73.9 ps of
+skew at SS, inside both limits; the plan of run r26 reads 418.9 and 90.0 on
+the same placement. At the global route, where the leaf nets lie on the
+signal layers (the global router applies the clock layers to the tree's
+inner nets only), the new tree reads 373.8 and 119.4 (run r26's plan: 491.3
+and 138.5), so it still misses both limits before the detailed route. With
+the smaller gate parts, run r30's own tree reads 315.3 and 71.1 at the tree
+stage, 371.3 and 118.6 at the global route, and 348.2 and 112.4 routed:
+insertion meets its limit and skew does not. What is left: the leaf
 wires on M2 and M3, and a few leaf buffers that the tree builder places far
 from the branch that feeds them, such as the 88 um wire above.
 

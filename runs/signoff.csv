@@ -16,17 +16,17 @@ rdir,timed_endpoints,41948
 rdir,wire_length_um,689010
 rdir_eco,bench_request_interval_cycles,2
 rdir_eco,bench_write_latency_cycles,8
-rdir_eco,cell_area_um2,8135.77
+rdir_eco,cell_area_um2,8160.18
 rdir_eco,core_area_um2,41215.6
 rdir_eco,die_area_um2,43024.4
-rdir_eco,eco_cells_added_moved,373
+rdir_eco,eco_cells_added_moved,375
 rdir_eco,excepted_endpoints,656
 rdir_eco,exceptions,15
-rdir_eco,hold_slack_ns,0.010552
+rdir_eco,hold_slack_ns,0.009446
 rdir_eco,max_delays_ns,11.176
 rdir_eco,period_ns,1.176
-rdir_eco,power_mw,72.7832
-rdir_eco,setup_slack_ns,0.00527
+rdir_eco,power_mw,74.6367
+rdir_eco,setup_slack_ns,-0.004104
 rdir_eco,synth_cells,49855
-rdir_eco,timed_endpoints,39990
-rdir_eco,wire_length_um,722324
+rdir_eco,timed_endpoints,41948
+rdir_eco,wire_length_um,713931

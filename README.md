@@ -14,79 +14,75 @@ edge for the tile's new mesh-stop floorplan, with tighter port budgets.
 edge, the replica tag group in the north-east corner, the keep-out in the
 south-east corner](doc/layout.png)
 
-The picture is the final layout of run r26, rendered by `make layout-picture
+The picture is the final layout of run r30, rendered by `make layout-picture
 LAYOUT_ODB=build/flow/results/asap7/rdir/main/6_final.odb`.
 
-**Status: both revisions are signed off (`SIGNOFF PASS`: `rdir` in run
-r26, `rdir_eco` in run r27). Run r28, one `make signoff RECORD=1
-NUM_CORES=14` at commit `bc0ea64`, built the views of both revisions, ran
-the ECO revision in full and both sign-offs and every own check again, with
-the same figures (`runs/r28_make_signoff.rst`); `signoff run --release`
-passes on both configurations at that commit. Release 1.0 is still not
-signed off: the own clock check misses insertion delay and skew on the
-base's tree, which the ECO revision keeps (pending row `clock_tree`).
-Run r28 kept the base's stages from synthesis to finish by their content
-stamps (runs r24 and r26); a `make signoff` from an empty build directory
-has not been run.**
+**Status: release 1.0 is not signed off. Run r30, the release run, built
+both revisions with one `make signoff RECORD=1 NUM_CORES=14` from an
+empty build directory, with the new clock plan (`clk` on the north edge,
+clock gates at the leaf level; `runs/r30_release.rst`). Its base reads
+`SIGNOFF FAIL` on one check: two signal pins at 0.324 ns of slew at SS
+against 0.32 ns. The ECO revision reads `SIGNOFF FAIL` on the same two pins and on setup: `llc_ready` misses by 4.1 ps at SS on 9 endpoints. The own clock check still misses skew (pending
+row `clock_tree`).**
 
-- `rdir`: run r26 redid the finish stage of run r24's routed database with
-  the clock leaf split and a second repair round (`runs/r26_clock_split.rst`).
-  `make signoff-base RECORD=1 NUM_CORES=14` at commit `1d65f57` gave
-  `SIGNOFF PASS` with 29 checks passed: setup +7.1 ps at SS, hold
-  +10.6 ps at FF (the 10 ps kept for the tile is met), clock-pin slew
-  53.9 ps at TT (limit 60), routing, DRC, LVS, IR drop 0.92% and every
-  function check. Of its own checks, the four-state run, the scan shift,
-  the SLVT share and the floorplan and scan check pass; the clock check
-  misses insertion and skew at every corner (SS 460.0 ps and 124.8 ps,
-  limits 350 and 80).
-- `rdir_eco`: run r27 ran the ECO revision on run r26's final layout
-  (`runs/r27_eco_revision_r26.rst`): 373 repeaters, no cell moved and no
-  flop added, a clean held route of 1,641 nets, and 149 threshold swaps
-  whose port budgets now count from the register that sign-off chooses.
-  `make eco-signoff RECORD=1 NUM_CORES=14` at commit `3115196` gave
-  `SIGNOFF PASS` with 30 checks passed: setup +5.3 ps at SS, hold +10.6 ps
-  at FF, clock-pin slew 51.3 ps at TT, equivalence with the base's
-  synthesized netlist, the RTL comparison, the frozen parts, and the cell
-  goal (373 added and moved). Of its own checks, the four-state run, the
-  ECO check (no flop added, macros unchanged), the floorplan and scan check
-  with the LLC pins on the south edge's west half, the scan shift and the
-  SLVT share pass; the clock check misses insertion and skew as the
-  base's tree does (SS 460.4 ps and 125.0 ps).
+- `rdir`: run r30 at commit `9da7b38` (synthesis to GDS, views, sign-off
+  and own checks from 19:20 to 21:07 UTC, placement kept by its stamps from
+  an empty build directory at commit `9422dc1`). `signoff run
+  signoff/rdir.toml --record` again at commit `8121bf8`, with the views
+  of that layout committed: `SIGNOFF FAIL`, 28 checks passed, electrical
+  failed (slew at SS: `_55544_/A1` 0.3240 ns and `_54699_/A1` 0.3239 ns,
+  limit 0.32; TT and FF pass). Setup +7.2 ps at SS, hold +9.9 ps at FF
+  (0.1 ps under the 10 ps kept for the tile), clock-pin slew 48.3 ps at
+  TT, routing, DRC, LVS, IR drop 0.92% and every function check pass.
+  Of its own checks, the four-state run, the scan shift, the SLVT share
+  and the floorplan and scan check pass; the clock check reads SS 348.2 ps
+  of insertion (limit 350, met) and 112.4 ps of skew (limit 80, missed).
+- `rdir_eco`: run r30's ECO revision on that base (`make eco-revision` inside the same
+  `make signoff`, 20:41 to 21:18 UTC): 375 repeaters, no cell moved and no
+  flop added, a clean held route of 1,632 nets, and 220 threshold swaps,
+  which left `llc_ready` at -4.1 ps at SS with 14 paths that had no stage
+  left to speed up. `make eco-signoff RECORD=1 NUM_CORES=14` at commit
+  `93e3840` (its views committed): `SIGNOFF FAIL`, 28 checks passed, slack
+  (setup -4.1 ps at SS, `llc_ready` to `llc_out.buffer_data[1][10]`, 9 of
+  20,738 endpoints) and electrical (the base's two pins, 0.3249 ns at SS)
+  failed. Hold +9.4 ps at FF, clock-pin slew 48.3 ps at TT, equivalence,
+  the RTL comparison, the frozen parts and the cell goal (375 added and
+  moved) pass. Of its own checks, the four-state run, the ECO check (no
+  flop added), the floorplan and scan check, the scan shift and the SLVT
+  share pass; the clock check misses skew as the base's tree does (SS
+  349.7 ps and 113.8 ps).
 
 ## Targets and results
 
-Each figure names its run. Run r26's figures come from its sign-off
-(`make signoff-base RECORD=1 NUM_CORES=14` in a clean clone at commit
-`1d65f57`, whose build directory held the stages of run r24, stamped and
-kept, and run r26's finish stage; every check in both modes at every
-corner, and the own checks). Run r27's come from `make eco-signoff
-RECORD=1 NUM_CORES=14` in the same clone at commit `3115196`. Runs r21 and
-r24 come from commits `735d6ca` and `55d30a9`. Run r28 (`make signoff
-RECORD=1 NUM_CORES=14` at commit `bc0ea64`, same clone) gave every sign-off
-and own-check figure of both columns again, unchanged.
+Each figure names its run. The `rdir` column comes from run r30: its
+sign-off at commit `8121bf8` on the layout that `make signoff` built at
+commit `9da7b38`, and the own checks of that `make signoff`. The
+`rdir_eco` column comes from `make eco-signoff RECORD=1 NUM_CORES=14` at commit `93e3840` on the ECO layout of the same `make signoff`. Runs r26 and r27, the previous
+sign-off of both revisions (`SIGNOFF PASS` on the earlier clock plan),
+are given for comparison.
 
 | target | limit | `rdir` | `rdir_eco` |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup WNS +7.1 ps (r26, sign-off; r24: +7.9 ps) | setup WNS +5.3 ps (r27, sign-off; r25: -10.7 ps on 2 endpoints) |
-| hold at FF | met | +10.6 ps (r26, sign-off; r24: +8.3 ps) | +10.6 ps (r27, sign-off; r25: +8.5 ps) |
-| hold margin kept for flat timing in the tile | 10 ps | met (r26: +10.6 ps; r24: +8.3 ps) | met (r27: +10.6 ps) |
-| port budgets in func mode (mesh, LLC) | 470 and 410 ps; 590 and 530 ps in the ECO | met (r26, sign-off) | met (r27, sign-off): `llc_ready` +5.3 ps, LLC outputs +65.2 ps, mesh +209.2 and +102.4 ps by the ECO's extraction |
-| directory request interval | at most 2.0 cycles | 2.00 (r26, sign-off bench) | same RTL |
-| fast-path write latency | at most 8 cycles | 8 (r26, sign-off bench) | same RTL |
-| placed cells | about 50,000 | 49,855 synthesized, 55,511 in the final layout (r26) | 373 added, 0 moved, 2 removed, no flop added (r27; limit 1,500) |
-| starting utilization, outline | 52%, 1.5:1 | 51.99% at RTL freeze, core 248.616 x 165.780 um, die 43,024.4 um2 (limit 43,025) | outline frozen |
-| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 460.0 and 124.8 ps, TT 363.6 and 110.0, FF 310.3 and 100.1 (r26, `clock-check`; missed; r24: SS 458.5 and 122.8) | SS 460.4 and 125.0 ps, TT 364.0 and 110.2, FF 310.6 and 100.3 (r27, `clock-check`; missed; the base's tree) |
-| clock-pin slew at TT | 60 ps | 53.9 ps, 0 of 9,146 pins over (r26, sign-off; r24: 134.4 ps, 80 pins) | 51.3 ps, 0 of 9,146 pins over (r27, sign-off; the base's tree) |
-| signal slew at SS | 0.32 ns | met, worst 0.3197 ns (r26, sign-off) | met, worst 0.3195 ns (r27, sign-off) |
-| routing, DRC, LVS | clean | all three pass (r26, sign-off) | all three pass (r27, sign-off) |
-| static IR drop per rail, at the tile's bumps | 2% | VDD 0.92% (6.44 mV), VSS 0.92% (r26, sign-off) | VDD 0.92%, VSS 0.92% (r27, sign-off) |
-| power (sign-off's workload at TT) | | 72.5 mW (r26, sign-off) | 72.8 mW (r27, sign-off) |
-| RTL comparison | every register equal | passes (r26, sign-off) | passes, and equivalence with the base's synthesized netlist (r27, sign-off) |
-| SLVT share of cells | at most 35% | 10.4% of 55,511 cells (r26, `vt-check`) | 10.6% of 55,882 cells (r27, `vt-check`) |
-| scan shift, eight chains | every chain | passes (r26, `scan-sim`: 9,146 flops in eight chains) | passes (r27, `eco-scan-sim`) |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (r26, sign-off) | same RTL |
-| coverage | 90% lines and branches | 100% of lines, 99.75% of branches (r26, sign-off) | same RTL |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (r26), 29 checks passed | SIGNOFF PASS (r27), 30 checks passed |
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup WNS +7.2 ps (r30, sign-off; r26: +7.1 ps) | missed: setup WNS -4.1 ps on `llc_ready`, 9 endpoints (r30, sign-off; r27: +5.3 ps) |
+| hold at FF | met | +9.9 ps (r30, sign-off; r26: +10.6 ps) | +9.4 ps (r30, sign-off; r27: +10.6 ps) |
+| hold margin kept for flat timing in the tile | 10 ps | missed by 0.1 ps (r30: +9.9 ps; r26: +10.6 ps) | missed by 0.6 ps (r30: +9.4 ps) |
+| port budgets in func mode (mesh, LLC) | 470 and 410 ps; 590 and 530 ps in the ECO | met (r30, sign-off) | `llc_ready` missed by 4.1 ps (r30, sign-off); mesh and LLC outputs met |
+| directory request interval | at most 2.0 cycles | 2.00 (r30, sign-off bench) | same RTL |
+| fast-path write latency | at most 8 cycles | 8 (r30, sign-off bench) | same RTL |
+| placed cells | about 50,000 | 49,855 synthesized, 54,237 in the final layout (r30; r26: 55,511) | 375 added, 0 moved, no flop added (r30; limit 1,500); 54,612 cells |
+| starting utilization, outline | 52%, 1.5:1 | 51.97% at placement, core 248.616 x 165.780 um, die 43,024.4 um2 (limit 43,025) | outline frozen |
+| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 348.2 and 112.4 ps, TT 280.9 and 103.0, FF 245.4 and 97.5 (r30, `clock-check`; skew missed; r26: SS 460.0 and 124.8) | SS 349.7 and 113.8 ps, TT 282.2 and 104.2, FF 246.5 and 98.5 (r30, `clock-check`; skew missed; the base's tree) |
+| clock-pin slew at TT | 60 ps | 48.3 ps, 0 of 9,146 pins over (r30, sign-off; r26: 53.9 ps) | 48.3 ps, 0 of 9,146 pins over (r30, sign-off) |
+| signal slew at SS | 0.32 ns | missed: 2 pins, worst 0.3240 ns (r30, sign-off; TT 0.2995 ns) | missed: 2 pins, worst 0.3249 ns (r30, sign-off; the base's) |
+| routing, DRC, LVS | clean | all three pass (r30, sign-off) | all three pass (r30, sign-off) |
+| static IR drop per rail, at the tile's bumps | 2% | VDD 0.92% (6.46 mV), VSS 0.79% (r30, sign-off) | VDD 0.92%, VSS 0.79% (r30, sign-off) |
+| power (sign-off's workload at TT) | | 74.4 mW (r30, sign-off; r26: 72.5 mW) | 74.6 mW (r30, sign-off) |
+| RTL comparison | every register equal | passes (r30, sign-off) | passes, and equivalence with the base's synthesized netlist (r30, sign-off) |
+| SLVT share of cells | at most 35% | 10.4% of 54,237 cells (r30, `vt-check`) | 10.7% of 54,612 cells (r30, `vt-check`) |
+| scan shift, eight chains | every chain | passes (r30, `scan-sim`: 9,146 flops in eight chains) | passes (r30, `eco-scan-sim`) |
+| mutants caught | 26 of 30, 14 of 20 control | passes (r30, sign-off; 29 of 30 and 20 of 20 in r26, same RTL) | same RTL |
+| coverage | 90% lines and branches | passes (r30, sign-off; 100% of lines and 99.75% of branches in r26, same RTL) | same RTL |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (r30), 28 checks passed, electrical failed | SIGNOFF FAIL (r30), 28 checks passed, slack and electrical failed |
 
 Figures come from the run records in `runs/` (one table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`) and from `signoff run` reports. The
@@ -96,10 +92,9 @@ only, so every figure that depends on SRAM timing is an estimate.
 ### Pending rows
 
 `signoff/pending` holds one row, the own row `clock_tree`: insertion and
-skew of the base's routed tree, which the ECO revision keeps. The base's
-clock-pin slew row was taken out ahead of run r26's sign-off, and the ECO
-revision's setup and clock-pin slew rows ahead of run r27's; both checks
-then passed.
+skew of the base's routed tree, which the ECO revision keeps. The signal
+slew miss of run r30 has no row: it is the design's, not the sign-off
+command's, and is listed under open items.
 
 ## RTL freeze
 
@@ -165,19 +160,18 @@ the bump feed points, runs `signoff run signoff/rdir.toml` with every check in
 both modes at every corner, and then the own checks on the final database: the
 four-state run, the scan shift simulation, insertion delay and skew at every
 corner, the SLVT share, and the floorplan and scan check with the starting
-utilization, each with its damaged case. The base alone takes about five and
-a half hours on 14 threads (run r24: 5 h 15 min to GDS, most of it in the
-detailed router's passes; run r26's ECO stage alone took 1 h 19 min in its
-three sessions). It then runs the
-ECO revision on the base's final layout (`make eco-revision`, its sessions
-pinned at 8 threads by `ECO_CORES` whatever `NUM_CORES` is, as run r27 was), its views,
-`signoff run signoff/rdir_eco.toml` and its own checks (`make eco-signoff`:
-the four-state run, cells added and moved and flops added, the floorplan and
-scan check with the LLC pins on the south edge's west half, the scan shift,
-the SLVT share and the clock check), each with its damaged case. Run r28 ran
-this target at commit `bc0ea64` in 135 minutes, with the base's stages kept
-by their stamps; in runs r26 and r27 the parts ran as separate make targets
-(`make signoff-base`, `make eco-revision`, `make eco-signoff`).
+utilization, each with its damaged case. The ECO revision (`make
+eco-revision`, its sessions pinned at 8 threads by `ECO_CORES` whatever
+`NUM_CORES` is) needs only the base's final layout, so it runs beside the
+base's views, sign-off and own checks; its own sign-off and checks (`make
+eco-signoff`: the four-state run, cells added and moved and flops added,
+the floorplan and scan check with the LLC pins on the south edge's west
+half, the scan shift, the SLVT share and the clock check) follow when both
+are done. The three Liberty views are written side by side. Each part logs
+its start and end in `build/signoff_parts/`. In run r30 on this machine,
+the base took 81 minutes from the tree stage to GDS (detailed route 30
+minutes), synthesis to placement about 10, the base's views and sign-off
+26 beside the ECO revision's 36, and the ECO revision's sign-off with its own checks, 18 (run again at commit `93e3840` after its views were committed).
 
 Other targets:
 
@@ -208,11 +202,10 @@ build. `make eco-views` and `make eco-views-commit` do the same for the ECO
 revision, into `build/views/eco/` and `views/eco/`. Netlist, SPEF, SDC and
 GDS are never committed.
 
-The views in `views/` are those of run r26's layout (its LEF abstract came
-out equal to run r24's). `views/eco/` holds the ECO revision's, from run
-r27. Run r28's `make signoff` at commit `bc0ea64` wrote both sets again
-into an emptied views folder, and they came out byte for byte equal to the
-committed ones.
+The views in `views/` and `views/eco/` are those of run r30's layouts,
+written by its `make signoff` and copied by `make views-commit` and `make
+eco-views-commit` (commits `8121bf8` and `93e3840`). Against run r26's,
+the LEF abstract has `clk` on the north edge.
 
 | view | file | how it is made |
 |---|---|---|
@@ -228,39 +221,49 @@ read and the clocks propagated, so its arcs carry the clock tree's insertion
 delay. The constraints are read without `set_driving_cell`, because
 `write_timing_model` counts the clock port's driver into every arc.
 
+## Release 1.0
+
+Release 1.0 is not made. Run r30 is the release run, and the commit at
+which its layouts stand is `93e3840` (flow as at `9da7b38`, with both sets
+of views committed). It is not signed off there:
+
+- `rdir`: two signal pins over the slew limit at SS by 4 ps (the ECO
+  stage's last slew step left them; TT and FF pass);
+- `rdir_eco`: setup on `llc_ready` 4.1 ps short at SS, and the same two slew pins;
+- both: the own clock check misses skew (row `clock_tree`).
+
+`signoff run --release` fails on both configurations at commit `93e3840`
+(logs of `signoff run signoff/rdir.toml --release` and of the `rdir_eco`
+one): electrical on both, and slack on `rdir_eco`, as above.
+
 ## Open items
 
-- Release 1.0 is not signed off, although `signoff run --release` passes
-  on both configurations (run r28, commit `bc0ea64`): the own clock check
-  misses insertion and skew on both revisions (row `clock_tree`).
-- No `make signoff` has run from an empty build directory. Run r28's, at
-  commit `bc0ea64`, kept the base's stages by their content stamps: run
-  r24's synthesis to detailed route, from an empty build directory at
-  commit `72bf522`, and run r26's finish stage on it. A full build takes
-  about eight hours on 14 threads.
-- Clock tree: insertion and skew stay open (SS 460.0 ps and 124.8 ps in
-  run r26, limits 350 and 80). The plan's budget by level puts the loss in
-  the root wire and in the delay buffers that pad the register tree to the
-  gated branches (doc/plan.rst, Clock tree). The leaf nets are routed with
-  the signal nets, mostly on M2 and M3, and `set_routing_layers -clock`
-  changed none of their guides (`runs/r24_rebuild.rst`). Three attempts
-  missed: r13's tree (368.1 and 88.3 ps, the best), gate clusters, and a
-  BUFx24 root (`runs/r15_full_route.rst`). A fourth, at the tree stage
-  only (`runs/r29_clock_tree_trials.rst`): `clk` on the north edge point
-  nearest its sinks and a clone of each clock gate beside each part of
-  its registers read SS 374.1 ps and 83.8 ps by the estimate (run r24's
-  tree stage: 418.9 and 90.0), still over both limits. The tree builder
-  still built two buffer levels under every clone; with no tree under the
-  gates, insertion met the limit (327.1 ps) and skew did not (90.7 ps). The scripts
-  (`flow/gate_clone.tcl`, `flow/clock_centre.py`) are committed but no
-  stage runs them yet, and the pin plan is unchanged.
+- Signal slew at SS on the base (run r30): `_55544_/A1` 0.3240 ns and
+  `_54699_/A1` 0.3239 ns against 0.32 ns. The ECO stage's estimate left 2
+  pins over after its second round, and its slew step made one driver
+  SLVT without enough gain. The fix belongs in the ECO stage, as a scripted
+  step, and needs a new finish stage and sign-off.
+- Clock tree: insertion and skew stay open, skew above all (run r30: SS
+  348.2 ps and 112.4 ps, limits 350 and 80). Four attempts are listed in
+  row `clock_tree`; the last (run r30) put `clk` on the north edge and the
+  gates at the leaf level, read 315.3 ps and 71.1 ps at the tree stage,
+  and lost the skew at the global route, where the leaf and gate nets lie
+  on M2 and M3 (the global router applies `set_routing_layers -clock` only
+  to the tree's inner nets). Gates at the leaf level with the pin left on
+  the west edge were not built, so the pin's own share of the gain is not
+  known.
+- A `make signoff` from an empty build directory has run (run r30), but in
+  six starts at five commits, the last keeping synthesis to placement by
+  the stamps; the views it wrote then had to be committed and both
+  sign-offs run again. A single uninterrupted run at one commit has not
+  been made.
+- The tree stage's outcome moves by 15 ps of insertion and skew with small
+  changes of the tree builder's settings (trials tK, tM and tO of run r30),
+  so the chosen settings are not known to be robust.
 - The clock leaf split (run r26) made part of the `dir_ctrl.u_clock`
   branch later, and the first repair round, judged by the placement
   estimate, left hold at -33.6 ps by extraction; the second round mended
   it. The estimate gives leaf clock nets the signal wires' resistance.
-- The worst clock pin reads 53.9 ps at TT against 60 ps (run r26), on a
-  leaf net that the split did not take; the split works only on nets over
-  52 ps at SS by the ECO stage's extraction.
 - Slew repair in the ECO stage judges the nets that it splits by the
   placement estimate, which reads the routed block far too kindly, so it
   repairs with 25% of margin; run r26 left no pin over the limit.
