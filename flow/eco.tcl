@@ -12,6 +12,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 source $::env(RDIR_FLOW)/eco_route.tcl
 source $::env(RDIR_FLOW)/clock_split.tcl
+source $::env(RDIR_FLOW)/slew_split.tcl
 read_extraction $::env(OBJECTS_DIR)/eco.spef
 
 proc report_electrical {label} {
@@ -32,10 +33,12 @@ proc report_electrical {label} {
 # limit by its own reckoning, against 24 with the flow's 5% (164 buffers and 44 resized cells, against
 # 24 and 4). Sign-off leaves 10 ps of hold at the fast corner for flat
 # timing of the tile; hold buffers go in with 1 ps over that for the small difference to sign-off's
-# extraction, without taking setup below 10 ps.
+# extraction, without taking setup below 10 ps. The second round aims 4 ps higher: in run r30 its repair
+# read 11.0 ps by the estimate and 7.4 ps by the extraction of its route, and the threshold swaps after it
+# reached 9.9 ps, short of the 10 ps.
 # The new cells are legalized with every other cell locked and routed with every other wire held, but for
 # the wires that pass over the new cells (flow/eco_route.tcl).
-set hold_goal 11.0
+set hold_goal [expr {$round == 1 ? 11.0 : 15.0}]
 # Clock leaves over 52 ps at the slow corner are split first (flow/clock_split.tcl): sinks more than 15 um
 # from each other along a group's longer side, or spread over more than 40 um, go to separate drivers, and a
 # group more than 15 um from its driver gets one beside it
@@ -66,6 +69,12 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] ||
   # wire, so a new extraction leaves them to the placement estimate.
   if {$round == 1 && [split_clock_leaves $block $clock_slew_goal 40 15 15]} {
     read_extraction $::env(OBJECTS_DIR)/eco.spef
+  }
+  # The second round gives a repeater to each signal net that the first round's repair left within 5% of
+  # the slew limit by the extraction of its route (flow/slew_split.tcl): in run r30 that repair, judged by
+  # the placement estimate, cleared 21 of 23 pins over the limit and left two on one 80 um net.
+  if {$round == 2} {
+    split_slow_nets $block 304.0 20 BUFx4_ASAP7_75t_R
   }
   log_cmd estimate_parasitics -placement
   foreach corner {slow fast} { read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef }
