@@ -97,7 +97,14 @@ foreach name $llc_pins {
 # Each net runs from its cells up or down to the rows just above the comb, west along them, and down its
 # channel to the pin, with a repeater every 55 um at most. The port keeps its net, and the cells' pins
 # move to a new net at the far end of the chain.
+# llc_ready's chain feeds the output buffer's load enable, whose logic after the port takes about 285 ps at SS,
+# and with BUFx4 repeaters it missed by 4.1 ps after the threshold swaps in run r30's ECO revision (220 swaps,
+# 14 paths with no stage left). With BUFx6f SLVT repeaters on the same routes and parasitics, timed by the
+# sign-off extraction of that run, the worst path met by 62.9 ps; BUFx8 gave 32.6 and BUFx10 49.4, since the
+# fast buffers switch sooner into the same wire.
 set repeater_master [$db findMaster BUFx4_ASAP7_75t_L]
+set ready_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+if {$repeater_master eq "NULL" || $ready_master eq "NULL"} { error "a repeater master is missing" }
 set spacing [expr {55 * $dbu}]
 set above_comb [expr {round(1.08 * $dbu)}]
 set wanted {}
@@ -160,6 +167,7 @@ foreach name $llc_pins {
   set count [expr {int(ceil(double($length) / $spacing)) - 1}]
   if {$count < 1} continue
   set label [regsub -all {\[(\d+)\]} $name {_\1}]
+  set master [expr {$name eq "llc_ready" ? $ready_master : $repeater_master}]
 
   set previous [odb::dbNet_create $block "llc_wire_${label}_0"]
   foreach iterm [$port_net getITerms] {
@@ -167,12 +175,12 @@ foreach name $llc_pins {
     $iterm connect $previous
   }
   for {set k 1} {$k <= $count} {incr k} {
-    set inst [odb::dbInst_create $block $repeater_master "llc_repeater_${label}_$k"]
+    set inst [odb::dbInst_create $block $master "llc_repeater_${label}_$k"]
     set next [expr {$k == $count ? $port_net : [odb::dbNet_create $block "llc_wire_${label}_$k"]}]
     [$inst findITerm [expr {$input ? "Y" : "A"}]] connect $previous
     [$inst findITerm [expr {$input ? "A" : "Y"}]] connect $next
     lassign [along $points [expr {$k * $length / ($count + 1)}]] x y
-    $inst setLocation [expr {$x - [$repeater_master getWidth] / 2}] [expr {$y - [$repeater_master getHeight] / 2}]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     dict set wanted [$inst getName] [list $x $y]
     set previous $next
