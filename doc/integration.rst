@@ -163,7 +163,7 @@ is ``signoff/rdir_eco.toml``.
      - south edge, west half, order in the interface specification
    * - LLC nets
      - direct
-     - repeater chains of BUFx4 about every 55 um, mostly on M6 and M7
+     - repeater chains about every 55 um, mostly on M6 and M7: BUFx4, and BUFx6f SLVT on ``llc_ready``
    * - mesh and LLC budgets
      - 470 and 410 ps
      - 590 and 530 ps
