@@ -184,6 +184,11 @@ read 115.0 ps slower than the global route's estimate. The swaps count the
 port budgets from the register that sign-off chooses, nearest the mean
 clock arrival at SS on the extraction.
 
+Run r31 built it again on the release's base (run r31's finish stage),
+with ``llc_ready``'s chain of BUFx6f SLVT: 375 repeaters, 0 moved, and
+``SIGNOFF PASS`` with setup +7.1 ps at SS and hold +9.6 ps at FF after 56
+threshold swaps (``runs/r31_slew_and_llc_ready.rst``).
+
 Hand-off views
 --------------
 

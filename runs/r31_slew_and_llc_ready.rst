@@ -63,8 +63,12 @@ goal gained nothing at the end, and its extra buffers took a leaf clock net
 after its held route.
 
 ``signoff run signoff/rdir.toml`` at commit db6d544: ``SIGNOFF PASS rdir:
-30 passed``. ``signoff run signoff/rdir.toml --release`` at commit b06d50c:
-``SIGNOFF PASS``.
+30 passed``. ``signoff run signoff/rdir.toml --release`` at commit b06d50c
+and ``--record`` at commit e0ed473 (records only since b06d50c): ``SIGNOFF
+PASS``. ``make signoff-own``: the four-state run, the scan shift on 8
+chains, the SLVT share (10.4% of 54,300 cells) and the floorplan and scan
+check pass, each damaged case failing as it must; the clock check fails as
+below.
 
 - Slew at SS: 0 pins over the limit, worst 0.2707 ns (``place11542/A``);
   TT 0.2541 ns.
@@ -89,7 +93,7 @@ register) and +37.1 ps after 56 threshold swaps (run r30: 220 swaps to
 
 ``make eco-signoff NUM_CORES=14`` at commit b06d50c: ``SIGNOFF PASS
 rdir_eco: 31 passed``. ``signoff run signoff/rdir_eco.toml --release`` at
-the same commit: ``SIGNOFF PASS``.
+the same commit and ``--record`` at e0ed473: ``SIGNOFF PASS``.
 
 - Setup +7.1 ps at SS (the base's path), hold +9.6 ps at FF, LLC outputs
   +64.4 ps; slew at SS 0 pins over, worst 0.2738 ns.
@@ -106,8 +110,6 @@ What this run did not do
 
 - It is not a run from an empty build directory: the stages up to the
   detailed route are run r30's, made at commit 9da7b38.
-- The base's own checks other than the clock check were not run on this
-  layout.
 - The second round's hold goal of 15 ps left the final hold where it was
   (+9.9 ps, 0.1 ps under the 10 ps kept for the tile) and cost clock-pin
   slew (48.3 to 53.8 ps at TT) and 0.1 ps of setup. It was not taken back,

@@ -14,75 +14,68 @@ edge for the tile's new mesh-stop floorplan, with tighter port budgets.
 edge, the replica tag group in the north-east corner, the keep-out in the
 south-east corner](doc/layout.png)
 
-The picture is the final layout of run r30, rendered by `make layout-picture
+The picture is the final layout of run r31, rendered by `make layout-picture
 LAYOUT_ODB=build/flow/results/asap7/rdir/main/6_final.odb`.
 
-**Status: release 1.0 is not signed off. Run r30, the release run, built
-both revisions with one `make signoff RECORD=1 NUM_CORES=14` from an
-empty build directory, with the new clock plan (`clk` on the north edge,
-clock gates at the leaf level; `runs/r30_release.rst`). Its base reads
-`SIGNOFF FAIL` on one check: two signal pins at 0.324 ns of slew at SS
-against 0.32 ns. The ECO revision reads `SIGNOFF FAIL` on the same two pins and on setup: `llc_ready` misses by 4.1 ps at SS on 9 endpoints. The own clock check still misses skew (pending
-row `clock_tree`).**
+**Status: release 1.0 is commit `b06d50c`. Both revisions read `SIGNOFF
+PASS` there, and `signoff run --release` passes on both, on the layouts of
+run r31 (`runs/r31_slew_and_llc_ready.rst`). Those layouts were not built
+from an empty build directory: their stages up to the detailed route are
+run r30's, and a `make signoff` from an empty build directory at the same
+commit (run r32, `runs/r32_release.rst`) built a different base layout,
+which passes every sign-off check but `rebuilt`. The own clock check misses skew, and the ECO revision's
+insertion at SS by 1.5 ps (pending row `clock_tree`).**
 
-- `rdir`: run r30 at commit `9da7b38` (synthesis to GDS, views, sign-off
-  and own checks from 19:20 to 21:07 UTC, placement kept by its stamps from
-  an empty build directory at commit `9422dc1`). `signoff run
-  signoff/rdir.toml --record` again at commit `8121bf8`, with the views
-  of that layout committed: `SIGNOFF FAIL`, 28 checks passed, electrical
-  failed (slew at SS: `_55544_/A1` 0.3240 ns and `_54699_/A1` 0.3239 ns,
-  limit 0.32; TT and FF pass). Setup +7.2 ps at SS, hold +9.9 ps at FF
-  (0.1 ps under the 10 ps kept for the tile), clock-pin slew 48.3 ps at
-  TT, routing, DRC, LVS, IR drop 0.92% and every function check pass.
-  Of its own checks, the four-state run, the scan shift, the SLVT share
-  and the floorplan and scan check pass; the clock check reads SS 348.2 ps
-  of insertion (limit 350, met) and 112.4 ps of skew (limit 80, missed).
-- `rdir_eco`: run r30's ECO revision on that base (`make eco-revision` inside the same
-  `make signoff`, 20:41 to 21:18 UTC): 375 repeaters, no cell moved and no
-  flop added, a clean held route of 1,632 nets, and 220 threshold swaps,
-  which left `llc_ready` at -4.1 ps at SS with 14 paths that had no stage
-  left to speed up. `make eco-signoff RECORD=1 NUM_CORES=14` at commit
-  `93e3840` (its views committed): `SIGNOFF FAIL`, 28 checks passed, slack
-  (setup -4.1 ps at SS, `llc_ready` to `llc_out.buffer_data[1][10]`, 9 of
-  20,738 endpoints) and electrical (the base's two pins, 0.3249 ns at SS)
-  failed. Hold +9.4 ps at FF, clock-pin slew 48.3 ps at TT, equivalence,
-  the RTL comparison, the frozen parts and the cell goal (375 added and
-  moved) pass. Of its own checks, the four-state run, the ECO check (no
-  flop added), the floorplan and scan check, the scan shift and the SLVT
-  share pass; the clock check misses skew as the base's tree does (SS
-  349.7 ps and 113.8 ps).
+- `rdir`: run r31, the finish stage at commit `cb9c75f` on run r30's
+  routed database, views at `db6d544`. `signoff run signoff/rdir.toml`
+  at `db6d544`, `--release` at `b06d50c` and `--record` at `e0ed473` (records only since `b06d50c`):
+  `SIGNOFF PASS`, 30 checks passed. Setup +7.1 ps at SS, hold +9.9 ps at
+  FF (0.1 ps under the 10 ps kept for the tile), no signal pin over the
+  slew limit (worst 0.2707 ns at SS), clock-pin slew 53.8 ps at TT,
+  routing, DRC, LVS, IR drop 0.92%, power 74.4 mW, 54,300 cells.
+  Own checks (`make signoff-own`): the four-state run, the scan shift,
+  the SLVT share (10.4%) and the floorplan and scan check pass;
+  `make clock-check`: SS 349.8 ps of insertion (limit 350, met) and
+  113.8 ps of skew (limit 80, missed).
+- `rdir_eco`: run r31's ECO revision on that base (`make eco-revision`,
+  views at `b06d50c`). `make eco-signoff NUM_CORES=14` and `signoff run
+  signoff/rdir_eco.toml --release` at `b06d50c`, `--record` at `e0ed473`: `SIGNOFF PASS`, 31
+  checks passed. Setup +7.1 ps at SS (`llc_ready` +37.1 ps by the ECO's
+  own timing after 56 threshold swaps), hold +9.6 ps at FF, no signal pin
+  over the slew limit, 375 cells added and 0 moved, no flop added. Own
+  checks: the four-state run, the ECO check, the floorplan and scan check,
+  the scan shift and the SLVT share pass; the clock check misses skew and,
+  by 1.5 ps, insertion at SS (351.5 ps and 115.2 ps).
 
 ## Targets and results
 
-Each figure names its run. The `rdir` column comes from run r30: its
-sign-off at commit `8121bf8` on the layout that `make signoff` built at
-commit `9da7b38`, and the own checks of that `make signoff`. The
-`rdir_eco` column comes from `make eco-signoff RECORD=1 NUM_CORES=14` at commit `93e3840` on the ECO layout of the same `make signoff`. Runs r26 and r27, the previous
-sign-off of both revisions (`SIGNOFF PASS` on the earlier clock plan),
-are given for comparison.
+Each figure names its run. Both columns come from run r31: the sign-off
+runs at commits `db6d544` and `b06d50c` and the own checks on the same
+layouts. Runs r30 (the previous release run) and r26 and r27 (the last
+sign-off on the earlier clock plan) are given for comparison.
 
 | target | limit | `rdir` | `rdir_eco` |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup WNS +7.2 ps (r30, sign-off; r26: +7.1 ps) | missed: setup WNS -4.1 ps on `llc_ready`, 9 endpoints (r30, sign-off; r27: +5.3 ps) |
-| hold at FF | met | +9.9 ps (r30, sign-off; r26: +10.6 ps) | +9.4 ps (r30, sign-off; r27: +10.6 ps) |
-| hold margin kept for flat timing in the tile | 10 ps | missed by 0.1 ps (r30: +9.9 ps; r26: +10.6 ps) | missed by 0.6 ps (r30: +9.4 ps) |
-| port budgets in func mode (mesh, LLC) | 470 and 410 ps; 590 and 530 ps in the ECO | met (r30, sign-off) | `llc_ready` missed by 4.1 ps (r30, sign-off); mesh and LLC outputs met |
-| directory request interval | at most 2.0 cycles | 2.00 (r30, sign-off bench) | same RTL |
-| fast-path write latency | at most 8 cycles | 8 (r30, sign-off bench) | same RTL |
-| placed cells | about 50,000 | 49,855 synthesized, 54,237 in the final layout (r30; r26: 55,511) | 375 added, 0 moved, no flop added (r30; limit 1,500); 54,612 cells |
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup WNS +7.1 ps (r31, sign-off; r30: +7.2 ps) | setup WNS +7.1 ps (r31, sign-off; r30: -4.1 ps on `llc_ready`) |
+| hold at FF | met | +9.9 ps (r31, sign-off; r30: +9.9 ps) | +9.6 ps (r31, sign-off; r30: +9.4 ps) |
+| hold margin kept for flat timing in the tile | 10 ps | missed by 0.1 ps (r31: +9.9 ps; r26: +10.6 ps) | missed by 0.4 ps (r31: +9.6 ps) |
+| port budgets in func mode (mesh, LLC) | 470 and 410 ps; 590 and 530 ps in the ECO | met (r31, sign-off) | met (r31, sign-off; `llc_ready` +37.1 ps by the ECO's own timing, LLC outputs +64.4 ps by sign-off) |
+| directory request interval | at most 2.0 cycles | 2.00 (r31, sign-off bench) | same RTL |
+| fast-path write latency | at most 8 cycles | 8 (r31, sign-off bench) | same RTL |
+| placed cells | about 50,000 | 49,855 synthesized, 54,300 in the final layout (r31; r30: 54,237) | 375 added, 0 moved, no flop added (r31; limit 1,500); 54,675 cells |
 | starting utilization, outline | 52%, 1.5:1 | 51.97% at placement, core 248.616 x 165.780 um, die 43,024.4 um2 (limit 43,025) | outline frozen |
-| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 348.2 and 112.4 ps, TT 280.9 and 103.0, FF 245.4 and 97.5 (r30, `clock-check`; skew missed; r26: SS 460.0 and 124.8) | SS 349.7 and 113.8 ps, TT 282.2 and 104.2, FF 246.5 and 98.5 (r30, `clock-check`; skew missed; the base's tree) |
-| clock-pin slew at TT | 60 ps | 48.3 ps, 0 of 9,146 pins over (r30, sign-off; r26: 53.9 ps) | 48.3 ps, 0 of 9,146 pins over (r30, sign-off) |
-| signal slew at SS | 0.32 ns | missed: 2 pins, worst 0.3240 ns (r30, sign-off; TT 0.2995 ns) | missed: 2 pins, worst 0.3249 ns (r30, sign-off; the base's) |
-| routing, DRC, LVS | clean | all three pass (r30, sign-off) | all three pass (r30, sign-off) |
-| static IR drop per rail, at the tile's bumps | 2% | VDD 0.92% (6.46 mV), VSS 0.79% (r30, sign-off) | VDD 0.92%, VSS 0.79% (r30, sign-off) |
-| power (sign-off's workload at TT) | | 74.4 mW (r30, sign-off; r26: 72.5 mW) | 74.6 mW (r30, sign-off) |
-| RTL comparison | every register equal | passes (r30, sign-off) | passes, and equivalence with the base's synthesized netlist (r30, sign-off) |
-| SLVT share of cells | at most 35% | 10.4% of 54,237 cells (r30, `vt-check`) | 10.7% of 54,612 cells (r30, `vt-check`) |
-| scan shift, eight chains | every chain | passes (r30, `scan-sim`: 9,146 flops in eight chains) | passes (r30, `eco-scan-sim`) |
-| mutants caught | 26 of 30, 14 of 20 control | passes (r30, sign-off; 29 of 30 and 20 of 20 in r26, same RTL) | same RTL |
-| coverage | 90% lines and branches | passes (r30, sign-off; 100% of lines and 99.75% of branches in r26, same RTL) | same RTL |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (r30), 28 checks passed, electrical failed | SIGNOFF FAIL (r30), 28 checks passed, slack and electrical failed |
+| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 349.8 and 113.8 ps, TT 282.3 and 104.3, FF 246.8 and 98.8 (r31, `clock-check`; skew missed; r30: SS 348.2 and 112.4) | SS 351.5 and 115.2 ps, TT 283.6 and 105.4, FF 247.9 and 99.6 (r31, `clock-check`; skew and SS insertion missed) |
+| clock-pin slew at TT | 60 ps | 53.8 ps, 0 of 9,146 pins over (r31, sign-off; r30: 48.3 ps) | 53.8 ps, 0 of 9,146 pins over (r31, sign-off) |
+| signal slew at SS | 0.32 ns | 0 pins over, worst 0.2707 ns (r31, sign-off; r30: 2 pins, 0.3240 ns) | 0 pins over, worst 0.2738 ns (r31, sign-off) |
+| routing, DRC, LVS | clean | all three pass (r31, sign-off) | all three pass (r31, sign-off) |
+| static IR drop per rail, at the tile's bumps | 2% | VDD 0.92% (6.46 mV), VSS 0.79% (r31, sign-off) | VDD 0.92%, VSS 0.79% (r31, sign-off) |
+| power (sign-off's workload at TT) | | 74.4 mW (r31, sign-off; r26: 72.5 mW) | 74.6 mW (r31, sign-off) |
+| RTL comparison | every register equal | passes (r31, sign-off) | passes, and equivalence with the base's synthesized netlist (r31, sign-off) |
+| SLVT share of cells | at most 35% | 10.4% of 54,300 cells (r31, `vt-check`) | 10.4% of 54,675 cells (r31, `vt-check`) |
+| scan shift, eight chains | every chain | passes (r31, `scan-sim`: 9,146 flops in eight chains) | passes (r31, `eco-scan-sim`: 9,146 flops in eight chains) |
+| mutants caught | 26 of 30, 14 of 20 control | passes (r31, sign-off: 29 of 30 and 20 of 20) | same RTL |
+| coverage | 90% lines and branches | passes (r31, sign-off: 100% of lines, 99.75% of branches) | same RTL |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (r31), 30 checks passed; `--release` passes | SIGNOFF PASS (r31), 31 checks passed; `--release` passes |
 
 Figures come from the run records in `runs/` (one table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`) and from `signoff run` reports. The
@@ -92,9 +85,8 @@ only, so every figure that depends on SRAM timing is an estimate.
 ### Pending rows
 
 `signoff/pending` holds one row, the own row `clock_tree`: insertion and
-skew of the base's routed tree, which the ECO revision keeps. The signal
-slew miss of run r30 has no row: it is the design's, not the sign-off
-command's, and is listed under open items.
+skew of the base's routed tree, which the ECO revision keeps. Sign-off
+itself has no pending row.
 
 ## RTL freeze
 
@@ -202,10 +194,11 @@ build. `make eco-views` and `make eco-views-commit` do the same for the ECO
 revision, into `build/views/eco/` and `views/eco/`. Netlist, SPEF, SDC and
 GDS are never committed.
 
-The views in `views/` and `views/eco/` are those of run r30's layouts,
-written by its `make signoff` and copied by `make views-commit` and `make
-eco-views-commit` (commits `8121bf8` and `93e3840`). Against run r26's,
-the LEF abstract has `clk` on the north edge.
+The views in `views/` and `views/eco/` are those of run r31's layouts,
+copied by `make views-commit` and `make eco-views-commit` (commits `db6d544`
+and `b06d50c`). Against run r30's, the Liberty arcs moved with the ECO
+stage's new cells and `llc_ready`'s new chain; the LEF abstract is
+unchanged.
 
 | view | file | how it is made |
 |---|---|---|
@@ -223,28 +216,44 @@ delay. The constraints are read without `set_driving_cell`, because
 
 ## Release 1.0
 
-Release 1.0 is not made. Run r30 is the release run, and the commit at
-which its layouts stand is `93e3840` (flow as at `9da7b38`, with both sets
-of views committed). It is not signed off there:
+Release 1.0 is commit `b06d50c`: the frozen RTL, the flow with the clock
+plan of run r30 and the ECO stage's signal repeaters, the ECO revision with
+`llc_ready`'s BUFx6f chain, and the views of both revisions' run r31
+layouts. Both configurations read `SIGNOFF PASS` there, and `signoff run
+signoff/rdir.toml --release` and `signoff run signoff/rdir_eco.toml
+--release` pass on the run r31 layouts.
 
-- `rdir`: two signal pins over the slew limit at SS by 4 ps (the ECO
-  stage's last slew step left them; TT and FF pass);
-- `rdir_eco`: setup on `llc_ready` 4.1 ps short at SS, and the same two slew pins;
-- both: the own clock check misses skew (row `clock_tree`).
+What is open in it:
 
-`signoff run --release` fails on both configurations at commit `93e3840`
-(logs of `signoff run signoff/rdir.toml --release` and of the `rdir_eco`
-one): electrical on both, and slack on `rdir_eco`, as above.
+- the own clock check: skew on both revisions, and insertion at SS on the
+  ECO revision by 1.5 ps (row `clock_tree`);
+- hold 0.1 ps (base) and 0.4 ps (ECO) under the 10 ps kept for the tile;
+- the layouts are not what a `make signoff` from an empty build directory
+  builds at this commit. Run r32 did that, in a clean clone, and its tree
+  stage's hold repair found 1,492 endpoints where run r30's had found
+  1,490 on a byte-identical placement, after an identical setup repair. From there
+  the layouts part. r32's base passes every sign-off check but `rebuilt`
+  (setup +9.9 ps, hold +14.4 ps), since its Liberty views differ from the
+  committed ones; its ECO revision was not built.
 
 ## Open items
 
-- Signal slew at SS on the base (run r30): `_55544_/A1` 0.3240 ns and
-  `_54699_/A1` 0.3239 ns against 0.32 ns. The ECO stage's estimate left 2
-  pins over after its second round, and its slew step made one driver
-  SLVT without enough gain. The fix belongs in the ECO stage, as a scripted
-  step, and needs a new finish stage and sign-off.
-- Clock tree: insertion and skew stay open, skew above all (run r30: SS
-  348.2 ps and 112.4 ps, limits 350 and 80). Four attempts are listed in
+- Reproducibility: two runs of the tree stage on a byte-identical placement with
+  the same inputs and 14 threads (run r30 in one checkout, run r32 in a
+  clean clone) gave 1,490 and 1,492 hold endpoints and 1,822 and 1,824 hold
+  buffers. The cause was not traced. Until it is, a build from an empty
+  build directory does not rebuild the released layouts or views (run
+  r32: its base's Liberty views differ from the committed ones).
+- In run r32 the ECO stage's own timing read -15.8 ps of setup after its
+  swaps, where sign-off read +9.9 ps on the same layout; on run r31's
+  layout the two agreed within 1 ps. Not traced.
+- The ECO stage's second round aims its hold repair at 15 ps (commit
+  `cb9c75f`). In run r31 that gave 69 hold buffers against 7, and the same
+  final hold (+9.9 ps), and the clock-pin slew at TT rose from 48.3 ps to
+  53.8 ps. The goal was kept, since the release run had started with it.
+- Clock tree: insertion and skew stay open, skew above all (run r31: SS
+  349.8 ps and 113.8 ps on the base, 351.5 ps and 115.2 ps on the ECO
+  revision, limits 350 and 80). Four attempts are listed in
   row `clock_tree`; the last (run r30) put `clk` on the north edge and the
   gates at the leaf level, read 315.3 ps and 71.1 ps at the tree stage,
   and lost the skew at the global route, where the leaf and gate nets lie
@@ -252,11 +261,6 @@ one): electrical on both, and slack on `rdir_eco`, as above.
   to the tree's inner nets). Gates at the leaf level with the pin left on
   the west edge were not built, so the pin's own share of the gain is not
   known.
-- A `make signoff` from an empty build directory has run (run r30), but in
-  six starts at five commits, the last keeping synthesis to placement by
-  the stamps; the views it wrote then had to be committed and both
-  sign-offs run again. A single uninterrupted run at one commit has not
-  been made.
 - The tree stage's outcome moves by 15 ps of insertion and skew with small
   changes of the tree builder's settings (trials tK, tM and tO of run r30),
   so the chosen settings are not known to be robust.
