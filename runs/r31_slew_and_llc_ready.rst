@@ -105,6 +105,9 @@ the same commit and ``--record`` at e0ed473: ``SIGNOFF PASS``.
   283.6 / 105.4, FF 247.9 / 99.6. Insertion at SS is now 1.5 ps over its
   limit in this revision.
 
+CI (``.ci/run`` in a clean clone at commit e0ed473, empty HOME) passed in
+484 s.
+
 What this run did not do
 ------------------------
 
