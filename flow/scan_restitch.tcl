@@ -18,21 +18,60 @@ proc centre_key {insts column} {
   return [expr {$lane * 1e9 + ($lane % 2 ? -$y : $y)}]
 }
 
-set chains {}
-set stream [open $::env(REPORTS_DIR)/scan_chains.tsv]
-gets $stream
-while {[gets $stream line] >= 0} {
-  lassign [split $line "\t"] chain position name edge
-  dict lappend chains $chain [$block findInst $name]
+# The chains are traced in the database from each port's buffered net, through the repair's buffers, to the
+# port's output buffer. The order that the placement stitched is then the only input, however often the stage
+# runs: the list that this script writes is not read back, since a run that read the list of an earlier run
+# of the stage stitched other chains than a run from an empty build directory (runs r30 and r32)
+proc scan_next {net chain} {
+  set loads {}
+  set end 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $inst
+      } elseif {[$inst getName] eq "scan_out_buffer_$chain"} {
+        set end 1
+      } elseif {[string match BUF* $master] && ![string match scan_*_buffer_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  if {[llength $loads] + $end != 1} {
+    error "scan chain $chain: [llength $loads] scan inputs and $end output buffer behind net [$net getName]"
+  }
+  return [lindex $loads 0]
 }
-close $stream
+
+set flops 0
+set cells 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} { incr flops }
+  incr cells
+}
+set chains {}
+set traced 0
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [$block findNet "scan_in_buffered_$chain"]
+  if {$net eq "NULL"} { error "scan chain $chain has no buffered scan input" }
+  dict set chains $chain {}
+  while {[set inst [scan_next $net $chain]] ne ""} {
+    dict lappend chains $chain $inst
+    if {[incr traced] > $cells} { error "scan chain $chain runs in a loop" }
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+if {$traced != $flops} { error "the scan chains hold $traced of $flops scan flops" }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance\tedge"
 dict for {chain flops} $chains {
-  # The head is the port's buffered net, not the first flop of the list: this script writes the list again,
-  # so a second run of the stage on the same placement read the order that the first had written, took a
-  # flop inside the chain for its head and left scan_in[2], [3] and [7] without a load (run r19)
+  # The head is the port's buffered net, not the first flop of the chain (run r19 took a flop for the head)
   set head [$block findNet "scan_in_buffered_$chain"]
   if {$head eq "NULL"} { error "scan chain $chain has no buffered scan input" }
   set order {}
