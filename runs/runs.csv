@@ -31,3 +31,4 @@ r29,2026-12-22,"commit a73d01b from an empty build directory to placement; tree 
 r30,2026-12-22,"make signoff RECORD=1 NUM_CORES=14 from an empty build directory, six starts at 2784bb4 to 9da7b38; views committed at 8121bf8 and 93e3840, sign-offs run again there","release run with the clock plan at its causes (clk north, 1,054 gates at the leaf level, buffers 40 um apart): routed tree SS 348.2 ps / 112.4 ps (r26: 460.0 / 124.8); rdir SIGNOFF FAIL on 2 slew pins at SS (0.324 ns); rdir_eco SIGNOFF FAIL on llc_ready -4.1 ps and the same pins",0.007189 / -0.004104 (sign-off),,0.009885 / 0.009446 (sign-off),0,0 (sign-off),8121.9 / 8160.2,54237 / 54612
 r31,2026-12-23,"commits cb9c75f to b06d50c in r30's build directory: finish stage and ECO revision again, earlier stages r30's by their stamps","ECO stage's repeaters on 2 slow signal nets, llc_ready's chain of BUFx6f SLVT: rdir SIGNOFF PASS (30), rdir_eco SIGNOFF PASS (31), --release passes on both at b06d50c; clock check still missed (SS 349.8 / 113.8 ps, ECO 351.5 / 115.2)",0.007075 / 0.007079 (sign-off),,0.009903 / 0.009631 (sign-off),,0 (sign-off),8128.2 / 8166.6,54300 / 54675
 r32,2026-12-23,"make signoff RECORD=1 NUM_CORES=14 at b06d50c in a clean clone from an empty build directory; two starts (the first stopped for want of memory in the ECO stage), ECO revision stopped by hand","placement byte for byte r30's; tree stage's hold repair 1,824 buffers against 1,822, layouts part from there; rdir SIGNOFF FAIL on rebuilt only (Liberty views differ from r31's committed ones); clock check SS 349.0 / 112.1 ps; no ECO revision",0.009919 (sign-off),,0.014372 (sign-off),,0 (sign-off),8131.7,54328
+r33,2026-12-23,"make signoff RECORD=1 NUM_CORES=14 at e242c5a in a clean clone from an empty build directory; one start, 2 h 39 min","release 1.0: tree stage from the placement alone (scan restitch traces the chains, d669467); every base stage byte for byte r32's; rdir SIGNOFF PASS (29), rdir_eco SIGNOFF PASS (30), rebuilt passes on both; clock check SS 349.0 / 112.1 ps, ECO 355.3 / 117.7",0.009919 / 0.010232 (sign-off),,0.014372 / 0.010802 (sign-off),,0 (sign-off),8131.7 / 8170.2,54328 / 54703

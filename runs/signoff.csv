@@ -1,32 +1,32 @@
 name,figure,value
 rdir,bench_request_interval_cycles,2
 rdir,bench_write_latency_cycles,8
-rdir,cell_area_um2,8128.18
+rdir,cell_area_um2,8131.75
 rdir,core_area_um2,41215.6
 rdir,die_area_um2,43024.4
 rdir,excepted_endpoints,656
 rdir,exceptions,15
-rdir,hold_slack_ns,0.009903
+rdir,hold_slack_ns,0.014372
 rdir,max_delays_ns,11.176
 rdir,period_ns,1.176
-rdir,power_mw,74.3802
-rdir,setup_slack_ns,0.007075
+rdir,power_mw,74.4074
+rdir,setup_slack_ns,0.009919
 rdir,synth_cells,49855
 rdir,timed_endpoints,41948
-rdir,wire_length_um,689222
+rdir,wire_length_um,689663
 rdir_eco,bench_request_interval_cycles,2
 rdir_eco,bench_write_latency_cycles,8
-rdir_eco,cell_area_um2,8166.62
+rdir_eco,cell_area_um2,8170.19
 rdir_eco,core_area_um2,41215.6
 rdir_eco,die_area_um2,43024.4
 rdir_eco,eco_cells_added_moved,375
 rdir_eco,excepted_endpoints,656
 rdir_eco,exceptions,15
-rdir_eco,hold_slack_ns,0.009631
+rdir_eco,hold_slack_ns,0.010802
 rdir_eco,max_delays_ns,11.176
 rdir_eco,period_ns,1.176
-rdir_eco,power_mw,74.6323
-rdir_eco,setup_slack_ns,0.007079
+rdir_eco,power_mw,74.6595
+rdir_eco,setup_slack_ns,0.010232
 rdir_eco,synth_cells,49855
 rdir_eco,timed_endpoints,41948
-rdir_eco,wire_length_um,714069
+rdir_eco,wire_length_um,714647
