@@ -223,7 +223,7 @@ finding names the check that answers it and that check's result in run r30.
      - low
      - Each enable now drives about five gates (372 for 75), up to 150 um apart, and the gate of the falling-edge write data registers latches its enable half a cycle before the capture.
      - The clock gating setup and hold checks are part of sign-off's timing at SS and FF in both modes.
-     - sign-off setup at SS and hold at FF, run r30: base +7.2 ps at SS; ECO revision -4.1 ps on ``llc_ready``, not on a gate; run r31: +7.1 ps at SS on both, hold +9.9 ps and +9.6 ps at FF
+     - sign-off setup at SS and hold at FF, run r30: base +7.2 ps at SS; ECO revision -4.1 ps on ``llc_ready``, not on a gate; run r31: +7.1 ps at SS on both, hold +9.9 ps and +9.6 ps at FF; run r33 (release 1.0): +9.9 ps and +10.2 ps at SS, hold +14.4 ps and +10.8 ps at FF
    * - C10
      - low
      - Every tree buffer now toggles every cycle, and several hundred ICGx4 and ICGx8DC cells in SLVT are added.

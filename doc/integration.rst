@@ -189,6 +189,11 @@ with ``llc_ready``'s chain of BUFx6f SLVT: 375 repeaters, 0 moved, and
 ``SIGNOFF PASS`` with setup +7.1 ps at SS and hold +9.6 ps at FF after 56
 threshold swaps (``runs/r31_slew_and_llc_ready.rst``).
 
+Run r33, the release run from an empty build directory at release 1.0, built
+it on that run's base: 375 repeaters, 0 moved, and ``SIGNOFF PASS`` with
+setup +10.2 ps at SS and hold +10.8 ps at FF after 54 threshold swaps
+(``runs/r33_release.rst``).
+
 Hand-off views
 --------------
 

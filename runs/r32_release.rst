@@ -28,7 +28,8 @@ endpoints with hold violations where run r30 found 1,490, and put in 1,824
 buffers against 1,822. Both ran with 14 threads on this machine; run r30's
 in the main checkout and this one in a clean clone. The cause was not
 traced in this run; run r33's record gives it (the tree stage's scan
-restitch read the list that an earlier run of the stage had written). From there the layouts part:
+restitch read the list that an earlier run of the stage had written).
+From there the layouts part:
 
 =====================================  ==============  ==============
 figure                                 run r30 / r31   run r32

@@ -14,68 +14,62 @@ edge for the tile's new mesh-stop floorplan, with tighter port budgets.
 edge, the replica tag group in the north-east corner, the keep-out in the
 south-east corner](doc/layout.png)
 
-The picture is the final layout of run r31, rendered by `make layout-picture
+The picture is the final layout of run r33, rendered by `make layout-picture
 LAYOUT_ODB=build/flow/results/asap7/rdir/main/6_final.odb`.
 
-**Status: release 1.0 is commit `b06d50c`. Both revisions read `SIGNOFF
-PASS` there, and `signoff run --release` passes on both, on the layouts of
-run r31 (`runs/r31_slew_and_llc_ready.rst`). Those layouts were not built
-from an empty build directory: their stages up to the detailed route are
-run r30's, and a `make signoff` from an empty build directory at the same
-commit (run r32, `runs/r32_release.rst`) built a different base layout,
-which passes every sign-off check but `rebuilt`. The own clock check misses skew, and the ECO revision's
-insertion at SS by 1.5 ps (pending row `clock_tree`).**
+**Status: release 1.0 is commit `e242c5a`. Run r33 (`runs/r33_release.rst`),
+one `make signoff RECORD=1 NUM_CORES=14` at that commit from an empty build
+directory, built both revisions, their views and every check in 2 h 39 min.
+Both revisions read `SIGNOFF PASS`, `rebuilt` included, and `signoff run
+--release` passes on both there. The own clock check misses skew on both
+revisions and insertion at SS on the ECO revision (pending row
+`clock_tree`), so `make signoff` ends with status 2.**
 
-- `rdir`: run r31, the finish stage at commit `cb9c75f` on run r30's
-  routed database, views at `db6d544`. `signoff run signoff/rdir.toml`
-  at `db6d544`, `--release` at `b06d50c` and `--record` at `e0ed473` (records only since `b06d50c`):
-  `SIGNOFF PASS`, 30 checks passed. Setup +7.1 ps at SS, hold +9.9 ps at
-  FF (0.1 ps under the 10 ps kept for the tile), no signal pin over the
-  slew limit (worst 0.2707 ns at SS), clock-pin slew 53.8 ps at TT,
-  routing, DRC, LVS, IR drop 0.92%, power 74.4 mW, 54,300 cells.
-  Own checks (`make signoff-own`): the four-state run, the scan shift,
-  the SLVT share (10.4%) and the floorplan and scan check pass;
-  `make clock-check`: SS 349.8 ps of insertion (limit 350, met) and
-  113.8 ps of skew (limit 80, missed).
-- `rdir_eco`: run r31's ECO revision on that base (`make eco-revision`,
-  views at `b06d50c`). `make eco-signoff NUM_CORES=14` and `signoff run
-  signoff/rdir_eco.toml --release` at `b06d50c`, `--record` at `e0ed473`: `SIGNOFF PASS`, 31
-  checks passed. Setup +7.1 ps at SS (`llc_ready` +37.1 ps by the ECO's
-  own timing after 56 threshold swaps), hold +9.6 ps at FF, no signal pin
-  over the slew limit, 375 cells added and 0 moved, no flop added. Own
-  checks: the four-state run, the ECO check, the floorplan and scan check,
-  the scan shift and the SLVT share pass; the clock check misses skew and,
-  by 1.5 ps, insertion at SS (351.5 ps and 115.2 ps).
+- `rdir`: run r33, `SIGNOFF PASS`, 29 checks passed (`record` wrote
+  `runs/signoff.csv`). Setup +9.9 ps at SS, hold +14.4 ps at FF (the 10 ps
+  kept for the tile is met), no signal pin over the slew limit (worst
+  0.2673 ns at SS), clock-pin slew 48.7 ps at TT, routing, DRC, LVS, IR
+  drop 0.92%, power 74.4 mW, 54,328 cells. Own checks: the four-state run,
+  the scan shift, the SLVT share and the floorplan and scan check pass;
+  the clock check reads SS 349.0 ps of insertion (limit 350, met) and
+  112.1 ps of skew (limit 80, missed).
+- `rdir_eco`: run r33's ECO revision on that base, `SIGNOFF PASS`, 30
+  checks passed. Setup +10.2 ps at SS (`llc_ready` +26.4 ps by the ECO's
+  own timing after 54 threshold swaps), hold +10.8 ps at FF, no signal pin
+  over the slew limit (worst 0.2973 ns), 375 cells added and 0 moved, no
+  flop added. Own checks: the four-state run, the ECO check, the floorplan
+  and scan check, the scan shift and the SLVT share pass; the clock check
+  misses skew and insertion at SS (SS 355.3 ps and 117.7 ps).
 
 ## Targets and results
 
-Each figure names its run. Both columns come from run r31: the sign-off
-runs at commits `db6d544` and `b06d50c` and the own checks on the same
-layouts. Runs r30 (the previous release run) and r26 and r27 (the last
-sign-off on the earlier clock plan) are given for comparison.
+Each figure names its run. Both columns come from run r33: its sign-off
+runs and own checks at commit `e242c5a`. Run r31 (the layouts signed off
+before a build from an empty build directory rebuilt them) is given for
+comparison.
 
 | target | limit | `rdir` | `rdir_eco` |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup WNS +7.1 ps (r31, sign-off; r30: +7.2 ps) | setup WNS +7.1 ps (r31, sign-off; r30: -4.1 ps on `llc_ready`) |
-| hold at FF | met | +9.9 ps (r31, sign-off; r30: +9.9 ps) | +9.6 ps (r31, sign-off; r30: +9.4 ps) |
-| hold margin kept for flat timing in the tile | 10 ps | missed by 0.1 ps (r31: +9.9 ps; r26: +10.6 ps) | missed by 0.4 ps (r31: +9.6 ps) |
-| port budgets in func mode (mesh, LLC) | 470 and 410 ps; 590 and 530 ps in the ECO | met (r31, sign-off) | met (r31, sign-off; `llc_ready` +37.1 ps by the ECO's own timing, LLC outputs +64.4 ps by sign-off) |
-| directory request interval | at most 2.0 cycles | 2.00 (r31, sign-off bench) | same RTL |
-| fast-path write latency | at most 8 cycles | 8 (r31, sign-off bench) | same RTL |
-| placed cells | about 50,000 | 49,855 synthesized, 54,300 in the final layout (r31; r30: 54,237) | 375 added, 0 moved, no flop added (r31; limit 1,500); 54,675 cells |
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup WNS +9.9 ps (r33, sign-off; r31: +7.1 ps) | setup WNS +10.2 ps (r33, sign-off; r31: +7.1 ps) |
+| hold at FF | met | +14.4 ps (r33, sign-off; r31: +9.9 ps) | +10.8 ps (r33, sign-off; r31: +9.6 ps) |
+| hold margin kept for flat timing in the tile | 10 ps | met (r33: +14.4 ps; r31: missed by 0.1 ps) | met (r33: +10.8 ps; r31: missed by 0.4 ps) |
+| port budgets in func mode (mesh, LLC) | 470 and 410 ps; 590 and 530 ps in the ECO | met (r33, sign-off) | met (r33, sign-off; `llc_ready` +26.4 ps and LLC outputs +53.9 ps by the ECO's own timing) |
+| directory request interval | at most 2.0 cycles | 2.00 (r33, sign-off bench) | same RTL |
+| fast-path write latency | at most 8 cycles | 8 (r33, sign-off bench) | same RTL |
+| placed cells | about 50,000 | 49,855 synthesized, 54,328 in the final layout (r33; r31: 54,300) | 375 added, 0 moved, no flop added (r33; limit 1,500); 54,703 cells |
 | starting utilization, outline | 52%, 1.5:1 | 51.97% at placement, core 248.616 x 165.780 um, die 43,024.4 um2 (limit 43,025) | outline frozen |
-| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 349.8 and 113.8 ps, TT 282.3 and 104.3, FF 246.8 and 98.8 (r31, `clock-check`; skew missed; r30: SS 348.2 and 112.4) | SS 351.5 and 115.2 ps, TT 283.6 and 105.4, FF 247.9 and 99.6 (r31, `clock-check`; skew and SS insertion missed) |
-| clock-pin slew at TT | 60 ps | 53.8 ps, 0 of 9,146 pins over (r31, sign-off; r30: 48.3 ps) | 53.8 ps, 0 of 9,146 pins over (r31, sign-off) |
-| signal slew at SS | 0.32 ns | 0 pins over, worst 0.2707 ns (r31, sign-off; r30: 2 pins, 0.3240 ns) | 0 pins over, worst 0.2738 ns (r31, sign-off) |
-| routing, DRC, LVS | clean | all three pass (r31, sign-off) | all three pass (r31, sign-off) |
-| static IR drop per rail, at the tile's bumps | 2% | VDD 0.92% (6.46 mV), VSS 0.79% (r31, sign-off) | VDD 0.92%, VSS 0.79% (r31, sign-off) |
-| power (sign-off's workload at TT) | | 74.4 mW (r31, sign-off; r26: 72.5 mW) | 74.6 mW (r31, sign-off) |
-| RTL comparison | every register equal | passes (r31, sign-off) | passes, and equivalence with the base's synthesized netlist (r31, sign-off) |
-| SLVT share of cells | at most 35% | 10.4% of 54,300 cells (r31, `vt-check`) | 10.4% of 54,675 cells (r31, `vt-check`) |
-| scan shift, eight chains | every chain | passes (r31, `scan-sim`: 9,146 flops in eight chains) | passes (r31, `eco-scan-sim`: 9,146 flops in eight chains) |
-| mutants caught | 26 of 30, 14 of 20 control | passes (r31, sign-off: 29 of 30 and 20 of 20) | same RTL |
-| coverage | 90% lines and branches | passes (r31, sign-off: 100% of lines, 99.75% of branches) | same RTL |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (r31), 30 checks passed; `--release` passes | SIGNOFF PASS (r31), 31 checks passed; `--release` passes |
+| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 349.0 and 112.1 ps, TT 281.0 and 102.2, FF 245.1 and 96.3 (r33, `clock-check`; skew missed; r31: SS 349.8 and 113.8) | SS 355.3 and 117.7 ps, TT 287.8 and 108.3, FF 252.1 and 102.9 (r33, `clock-check`; skew and SS insertion missed; r31: SS 351.5 and 115.2) |
+| clock-pin slew at TT | 60 ps | 48.7 ps, 0 of 9,146 pins over (r33, sign-off; r31: 53.8 ps) | 48.7 ps, 0 of 9,146 pins over (r33, sign-off) |
+| signal slew at SS | 0.32 ns | 0 pins over, worst 0.2673 ns (r33, sign-off; r31: 0.2707 ns) | 0 pins over, worst 0.2973 ns (r33, sign-off) |
+| routing, DRC, LVS | clean | all three pass (r33, sign-off) | all three pass (r33, sign-off) |
+| static IR drop per rail, at the tile's bumps | 2% | 0.92% (6.46 mV) on the worse rail (r33, sign-off) | 0.92% on the worse rail (r33, sign-off) |
+| power (sign-off's workload at TT) | | 74.4 mW (r33, sign-off; r31: 74.4 mW) | 74.7 mW (r33, sign-off) |
+| RTL comparison | every register equal | passes (r33, sign-off) | passes, and equivalence with the base's synthesized netlist (r33, sign-off) |
+| SLVT share of cells | at most 35% | 10.4% of 54,328 cells (r33, `vt-check`) | 10.5% of 54,703 cells (r33, `vt-check`) |
+| scan shift, eight chains | every chain | passes (r33, `scan-sim`: 9,146 flops in eight chains) | passes (r33, `eco-scan-sim`: 9,146 flops in eight chains) |
+| mutants caught | 26 of 30, 14 of 20 control | passes (r33, sign-off: 29 of 30 and 20 of 20) | same RTL |
+| coverage | 90% lines and branches | passes (r33, sign-off: 100% of lines, 99.75% of branches) | same RTL |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (r33), 29 checks passed; `--release` passes (30 checks) | SIGNOFF PASS (r33), 30 checks passed; `--release` passes (31 checks) |
 
 Figures come from the run records in `runs/` (one table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`) and from `signoff run` reports. The
@@ -160,10 +154,12 @@ eco-signoff`: the four-state run, cells added and moved and flops added,
 the floorplan and scan check with the LLC pins on the south edge's west
 half, the scan shift, the SLVT share and the clock check) follow when both
 are done. The three Liberty views are written side by side. Each part logs
-its start and end in `build/signoff_parts/`. In run r30 on this machine,
-the base took 81 minutes from the tree stage to GDS (detailed route 30
-minutes), synthesis to placement about 10, the base's views and sign-off
-26 beside the ECO revision's 36, and the ECO revision's sign-off with its own checks, 18 (run again at commit `93e3840` after its views were committed).
+its start and end in `build/signoff_parts/`. In run r33 on this machine,
+from an empty build directory, the base took 51 minutes from synthesis to
+the detailed route (detailed route 28 minutes), 39 for the ECO stage and
+GDS, then 26 for its views, sign-off and own checks beside the ECO
+revision's 38, and the ECO revision's sign-off with its own checks 31
+(beside two `signoff run --release`): 2 h 39 min in all.
 
 Other targets:
 
@@ -194,11 +190,12 @@ build. `make eco-views` and `make eco-views-commit` do the same for the ECO
 revision, into `build/views/eco/` and `views/eco/`. Netlist, SPEF, SDC and
 GDS are never committed.
 
-The views in `views/` and `views/eco/` are those of run r31's layouts,
-copied by `make views-commit` and `make eco-views-commit` (commits `db6d544`
-and `b06d50c`). Against run r30's, the Liberty arcs moved with the ECO
-stage's new cells and `llc_ready`'s new chain; the LEF abstract is
-unchanged.
+The views in `views/` and `views/eco/` are those that run r33 rebuilt from
+an empty build directory (sign-off's `rebuilt` passes on both revisions).
+They were committed at `e242c5a` from run r32's base and from an ECO
+revision built on it at `d669467`, by `make views-commit` and `make
+eco-views-commit`. Against run r31's, the Liberty arcs differ, since the tree
+stage now follows the placement alone; the LEF abstracts are unchanged.
 
 | view | file | how it is made |
 |---|---|---|
@@ -216,43 +213,50 @@ delay. The constraints are read without `set_driving_cell`, because
 
 ## Release 1.0
 
-Release 1.0 is commit `b06d50c`: the frozen RTL, the flow with the clock
-plan of run r30 and the ECO stage's signal repeaters, the ECO revision with
-`llc_ready`'s BUFx6f chain, and the views of both revisions' run r31
-layouts. Both configurations read `SIGNOFF PASS` there, and `signoff run
-signoff/rdir.toml --release` and `signoff run signoff/rdir_eco.toml
---release` pass on the run r31 layouts.
+Release 1.0 is commit `e242c5a`: the frozen RTL, the flow with the clock
+plan of run r30, the ECO stage's signal repeaters and the scan restitch that
+follows the placement alone, the ECO revision with `llc_ready`'s BUFx6f
+chain, and the views of both revisions. Run r33 (`runs/r33_release.rst`)
+built it all at that commit from an empty build directory in one `make
+signoff RECORD=1 NUM_CORES=14`. Both configurations read `SIGNOFF PASS`
+there, and `signoff run signoff/rdir.toml --release` and `signoff run
+signoff/rdir_eco.toml --release` pass on run r33's layouts.
+
+Commit `b06d50c` was signed off before it (run r31), but on layouts that a
+build from an empty build directory did not rebuild (run r32): the tree
+stage's scan restitch read the list that an earlier run of the stage had
+written. Commit `d669467` removed that cause.
 
 What is open in it:
 
 - the own clock check: skew on both revisions, and insertion at SS on the
-  ECO revision by 1.5 ps (row `clock_tree`);
-- hold 0.1 ps (base) and 0.4 ps (ECO) under the 10 ps kept for the tile;
-- the layouts are not what a `make signoff` from an empty build directory
-  builds at this commit. Run r32 did that, in a clean clone, and its tree
-  stage's hold repair found 1,492 endpoints where run r30's had found
-  1,490 on a byte-identical placement, after an identical setup repair. From there
-  the layouts part. r32's base passes every sign-off check but `rebuilt`
-  (setup +9.9 ps, hold +14.4 ps), since its Liberty views differ from the
-  committed ones; its ECO revision was not built.
+  ECO revision (row `clock_tree`);
+- the flow's own timing bounds `scan_en` at the functional clock, which no
+  mode of sign-off does, so its last setup figure (-15.8 ps in run r33) is
+  not sign-off's (+9.9 ps).
 
 ## Open items
 
-- Reproducibility: two runs of the tree stage on a byte-identical placement with
-  the same inputs and 14 threads (run r30 in one checkout, run r32 in a
-  clean clone) gave 1,490 and 1,492 hold endpoints and 1,822 and 1,824 hold
-  buffers. The cause was not traced. Until it is, a build from an empty
-  build directory does not rebuild the released layouts or views (run
-  r32: its base's Liberty views differ from the committed ones).
-- In run r32 the ECO stage's own timing read -15.8 ps of setup after its
-  swaps, where sign-off read +9.9 ps on the same layout; on run r31's
-  layout the two agreed within 1 ps. Not traced.
+- The flow's constraints leave `scan_en` free and time it from the edge at
+  the functional clock, so that repair sees the shift paths. Into the
+  falling-edge flops `dir_ctrl.g_pair[1].way_pair.macro_wd[*]` that path
+  has half a cycle, and in run r33 it was the flow's 14 worst setup
+  endpoints (-15.8 ps after the threshold swaps, which spent five rounds on
+  it). Sign-off holds `scan_en` at 0 in func mode and at 1 in shift mode,
+  so it times no change of `scan_en`; with sign-off's extraction the flow's
+  timer read sign-off's worst path at the same +9.9 ps. The bound that the
+  flow applies is tighter than any mode, and its own last setup figure is
+  not sign-off's.
 - The ECO stage's second round aims its hold repair at 15 ps (commit
-  `cb9c75f`). In run r31 that gave 69 hold buffers against 7, and the same
-  final hold (+9.9 ps), and the clock-pin slew at TT rose from 48.3 ps to
-  53.8 ps. The goal was kept, since the release run had started with it.
-- Clock tree: insertion and skew stay open, skew above all (run r31: SS
-  349.8 ps and 113.8 ps on the base, 351.5 ps and 115.2 ps on the ECO
+  `cb9c75f`). On run r33's layout it put in 72 hold buffers and ended at
+  +14.4 ps by sign-off, with clock-pin slew at 48.7 ps at TT; on run r31's
+  it gave +9.9 ps and 53.8 ps. It is kept.
+- Reproducibility holds at 14 threads on this machine (run r33 repeated run
+  r32's stages byte for byte); the detailed router's result follows the
+  thread count, so another count builds another layout, which `rebuilt`
+  then refuses.
+- Clock tree: insertion and skew stay open, skew above all (run r33: SS
+  349.0 ps and 112.1 ps on the base, 355.3 ps and 117.7 ps on the ECO
   revision, limits 350 and 80). Four attempts are listed in
   row `clock_tree`; the last (run r30) put `clk` on the north edge and the
   gates at the leaf level, read 315.3 ps and 71.1 ps at the tree stage,
