@@ -127,8 +127,17 @@ Sign-off of ``rdir_eco``
   case failing as it must. The clock check fails on ``clk``: SS 355.3 ps
   of insertion and 117.7 ps of skew, TT 287.8 and 108.3, FF 252.1 and
   102.9. Insertion at SS misses by 5.3 ps in this revision (run r31: 1.5
-  ps). The ECO revision moves no cell of the tree; why its insertion reads
-  6.3 ps above the base's was not traced.
+  ps). The latest sink moved from
+  ``dir_ctrl.g_pair[1].way_pair.macro_wd[4]`` to
+  ``dir_ctrl.g_pair[2].way_pair.write_pending``. Timed on both final
+  layouts after this run, with the flow's extraction at SS, the tree to
+  that sink is the same cells, and the branch net
+  ``clknet_4_9_0_clk_regs`` reads 48.4 fF in the ECO against 45.6 fF in
+  the base; the leaf buffer ``clkbuf_leaf_128_clk_regs`` behind it, with
+  the same 19.6 fF load, takes 102.4 ps against 96.4 ps. The ECO moves no
+  cell and holds every other wire, so the added capacitance is the
+  coupling of its new repeater wires beside that net; the held route does
+  not see the clock nets' non-default spacing (README, open items).
 
 Release bars
 ~~~~~~~~~~~~

@@ -257,7 +257,9 @@ What is open in it:
   then refuses.
 - Clock tree: insertion and skew stay open, skew above all (run r33: SS
   349.0 ps and 112.1 ps on the base, 355.3 ps and 117.7 ps on the ECO
-  revision, limits 350 and 80). Four attempts are listed in
+  revision, limits 350 and 80). In the ECO revision the branch net
+  `clknet_4_9_0_clk_regs` gains 2.8 fF beside the new repeater wires and
+  its leaf buffer takes 6.0 ps more (`runs/r33_release.rst`). Four attempts are listed in
   row `clock_tree`; the last (run r30) put `clk` on the north edge and the
   gates at the leaf level, read 315.3 ps and 71.1 ps at the tree stage,
   and lost the skew at the global route, where the leaf and gate nets lie
