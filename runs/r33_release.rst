@@ -148,7 +148,7 @@ signoff/rdir_eco.toml --release`` at commit e242c5a, on run r33's layouts
 rdir: 30 passed`` and ``SIGNOFF PASS rdir_eco: 31 passed``.
 
 CI (``.ci/run`` in a clean clone at commit e242c5a, empty HOME) passed in
-576 s.
+576 s, and at commit 5b54fe0 (this record and the README) in 593 s.
 
 The flow's own setup figure
 ---------------------------
