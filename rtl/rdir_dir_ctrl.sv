@@ -253,6 +253,7 @@ module rdir_dir_ctrl #(
   logic [7:0]   way_hit;
   logic [7:0]   way_valid;
   logic [7:0]   way_poisoned;
+  logic [7:0]   way_lost;
   logic [7:0]   way_single;
   logic [7:0]   way_double;
   logic [7:0]   way_listed;
@@ -287,6 +288,7 @@ module rdir_dir_ctrl #(
       .hit            (way_hit[2*p +: 2]),
       .valid          (way_valid[2*p +: 2]),
       .poisoned       (way_poisoned[2*p +: 2]),
+      .lost           (way_lost[2*p +: 2]),
       .single_error   (way_single[2*p +: 2]),
       .double_error   (way_double[2*p +: 2]),
       .listed         (way_listed[2*p +: 2]),
@@ -330,6 +332,22 @@ module rdir_dir_ctrl #(
   rdir_ecc_enc overflow_encoder (
     .data     (57'(1) << 55),
     .codeword (overflow_word)
+  );
+
+  // Bit 56 marks a set whose holder list of some line was lost to a double-bit error. Every entry that a
+  // request frees, allocates or clears in a set so marked stores the mark, so the set stays marked until
+  // the reset sweep; a new entry there also starts overflowed.
+  logic [63:0] lost_word;
+  logic [63:0] lost_alloc_word;
+
+  rdir_ecc_enc lost_encoder (
+    .data     (57'(1) << 56),
+    .codeword (lost_word)
+  );
+
+  rdir_ecc_enc lost_alloc_encoder (
+    .data     (57'(3) << 55),
+    .codeword (lost_alloc_word)
   );
 
   rdir_ecc_enc alloc_encoder (
@@ -418,12 +436,12 @@ module rdir_dir_ctrl #(
   logic        hit_has_holders;
   logic        hit_listed;
   logic        hit_full;
-  logic        set_poisoned;
+  logic        set_lost;
   logic        all_poisoned;
   logic [63:0] add_word;
 
   assign any_hit = |way_hit;
-  assign set_poisoned = |way_poisoned;
+  assign set_lost = |way_lost;
   assign all_poisoned = &way_poisoned;
 
   always_comb begin
@@ -495,7 +513,7 @@ module rdir_dir_ctrl #(
   assign is_read = is_request & m_type;
 
   assign write_link = is_write & pending;
-  assign write_invalidate = is_write & ~pending & (any_hit ? hit_has_holders : set_poisoned);
+  assign write_invalidate = is_write & ~pending & (any_hit ? hit_has_holders : set_lost);
   assign write_grant = is_write & ~pending & ~write_invalidate;
 
   assign read_deny = is_read & (~repl_en | c_self | pending | (~any_hit & all_poisoned));
@@ -529,9 +547,9 @@ module rdir_dir_ctrl #(
 
   always_comb begin
     if (m_poison || !m_type) begin
-      update_entry = '0;
+      update_entry = set_lost ? lost_word : 64'd0;
     end else if (!any_hit) begin
-      update_entry = alloc_word ^ (set_poisoned ? overflow_word : 64'd0);
+      update_entry = alloc_word ^ (set_lost ? lost_alloc_word : 64'd0);
     end else begin
       update_entry = hit_entry ^ add_word;
     end

@@ -186,9 +186,20 @@ module rdir_regs #(
   end
 
   // INJECT
-  // ARM goes to the directory or to the replica tag bank, as RTB selects.
+  // ARM goes to the directory or to the replica tag bank, as RTB selects. A done pulse reports a
+  // decision taken one cycle earlier, from the fields of that cycle, so the pulse in the cycle after
+  // an INJECT write reports the old arming and leaves the new ARM set.
   logic inject_arm;
   logic inject_rtb;
+  logic inject_written;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_written <= 1'b0;
+    end else begin
+      inject_written <= write_inject;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -205,7 +216,7 @@ module rdir_regs #(
       inject_bit_b <= access_write_data[13:8];
       inject_way <= access_write_data[16:14];
       inject_rtb <= access_write_data[17];
-    end else if (dir_inject_done | rtb_inject_done) begin
+    end else if ((dir_inject_done | rtb_inject_done) & ~inject_written) begin
       inject_arm <= 1'b0;
     end
   end

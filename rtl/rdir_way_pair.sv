@@ -36,6 +36,7 @@ module rdir_way_pair (
   output logic [1:0]   hit,
   output logic [1:0]   valid,
   output logic [1:0]   poisoned,
+  output logic [1:0]   lost,              // poisoned, or bit 56 (holders lost in this set) set
   output logic [1:0]   single_error,
   output logic [1:0]   double_error,
   output logic [1:0]   listed,
@@ -248,6 +249,7 @@ module rdir_way_pair (
       hit[h] <= is_valid & (resolved[24:0] == request_tag);
       valid[h] <= is_valid;
       poisoned[h] <= state[1];
+      lost[h] <= state[1] | resolved[56];
       listed[h] <= |pointer_match;
       free_pointer[4*h +: 4] <= ~pointer_valid & {&pointer_valid[2:0], &pointer_valid[1:0], pointer_valid[0], 1'b1};
       for (int c = 0; c < 5; c++) begin

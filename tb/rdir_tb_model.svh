@@ -10,6 +10,7 @@ localparam bit [1:0] STATE_POISONED = 2'd2;
 
 typedef struct packed {
   bit [1:0]  error;                          // stored fault: 0 none, 1 single, 2 double
+  bit        lost;                           // bit 56: a holder list of this set was lost
   bit        overflow;
   bit [23:0] pointers;
   bit [3:0]  pointer_valid;
@@ -199,7 +200,7 @@ endfunction
 
 function automatic bit same_entry(dir_entry_t a, dir_entry_t b);
   return a.state == b.state && a.tag == b.tag && a.pointer_valid == b.pointer_valid &&
-         a.pointers == b.pointers && a.overflow == b.overflow;
+         a.pointers == b.pointers && a.overflow == b.overflow && a.lost == b.lost;
 endfunction
 
 function automatic void clear_model_directory();
@@ -371,7 +372,7 @@ function automatic bit home_decide(request_t request);
   dir_entry_t original [8];                  // after correction, before the decision
   int         set;
   int         hit_way;
-  bit         poisoned_set;
+  bit         poisoned_set;                  // a way is poisoned or carries the lost mark
   int         status;
   int         youngest;
   bit         deny;
@@ -391,7 +392,7 @@ function automatic bit home_decide(request_t request);
   for (int w = 0; w < 8; w++) begin
     if (ways[w].state == STATE_VALID && ways[w].tag == request.line[39:15])
       hit_way = w;
-    if (ways[w].state == STATE_POISONED)
+    if (ways[w].state == STATE_POISONED || ways[w].lost)
       poisoned_set = 1;
   end
 
@@ -411,8 +412,10 @@ function automatic bit home_decide(request_t request);
       expect_fwd(invalidate_flit(request.line), mask, token, 1, '0, '0, -1, request.id);
       expect_home_cmd(make_cmd(OP_WRITE_GRANT, request.line, request.source, 8'd0, request.request_id, 2'd0), 0,
                       token);
-      if (hit_way >= 0)
+      if (hit_way >= 0) begin
         ways[hit_way] = '0;
+        ways[hit_way].lost = poisoned_set;
+      end
     end else begin
       expect_home_cmd(make_cmd(OP_WRITE_GRANT, request.line, request.source, 8'd0, request.request_id, 2'd0), 1,
                       -1);
@@ -518,6 +521,7 @@ function automatic bit home_decide(request_t request);
         fresh.pointer_valid = 4'b0001;
         fresh.pointers[5:0] = request.source;
         fresh.overflow = poisoned_set;
+        fresh.lost = poisoned_set;
         ways[target] = fresh;
       end
     end
@@ -537,7 +541,7 @@ function automatic bit home_decide(request_t request);
 endfunction
 
 // POISON CLEAR SLOT
-// The slot reads the set like a request, then empties the named way if it is poisoned.
+// The slot reads the set like a request, then writes the named way empty with the lost mark if it is poisoned.
 function automatic void poison_clear_slot(int set, int way);
   dir_entry_t ways [8];
   for (int w = 0; w < 8; w++)
@@ -545,6 +549,7 @@ function automatic void poison_clear_slot(int set, int way);
   read_errors(set, ways);
   if (ways[way].state == STATE_POISONED) begin
     ways[way] = '0;
+    ways[way].lost = 1;
     if (inject_armed && !inject_rtb && inject_way == way)
       inject_entry(ways[way]);
   end
