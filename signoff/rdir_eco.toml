@@ -59,14 +59,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["core_reset.first_stage"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through its own two-stage synchronizer on clk"
+reason = "rst_n is sampled into two plain flops on clk with no asynchronous clear, and every register takes the second flop as a synchronous reset, so assertion and release are both synchronous and clk must run"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["cfg_reset.first_stage"]
 modes = ["func"]
-reason = "the register port's reset is asserted asynchronously and released through its own two-stage synchronizer on cfg_clk"
+reason = "cfg_rst_n is sampled into two plain flops on cfg_clk with no asynchronous clear, and every register of the port takes the second flop as a synchronous reset, so assertion and release are both synchronous and cfg_clk must run"
 
 [[crossing]]
 scheme = "synchroniser"
