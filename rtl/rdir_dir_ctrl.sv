@@ -568,7 +568,7 @@ module rdir_dir_ctrl #(
     end
   end
 
-  assign inject_next = inject_arm & ~(u_valid & u_inject) & update_valid & update_way[inject_way];
+  assign inject_next = inject_arm & update_valid & update_way[inject_way];
   assign store_entry = inject_next ? update_entry ^ inject_flip : update_entry;
 
   // ROUND ROBIN
