@@ -211,9 +211,11 @@ class DirectoryEntry:
     pointer_valid: int = 0
     pointers: list = field(default_factory=lambda: [0] * POINTERS)
     overflow: bool = False
+    lost: bool = False  # a holder list of this set was lost
 
     def pack(self):
-        data = self.tag | self.state << 25 | self.pointer_valid << 27 | int(self.overflow) << 55
+        data = self.tag | self.state << 25 | self.pointer_valid << 27
+        data |= int(self.overflow) << 55 | int(self.lost) << 56
         for number, pointer in enumerate(self.pointers):
             data |= pointer << 31 + 6 * number
         return data
@@ -221,7 +223,8 @@ class DirectoryEntry:
     @classmethod
     def unpack(cls, data):
         pointers = [data >> 31 + 6 * number & 0x3F for number in range(POINTERS)]
-        return cls(data >> 25 & 3, data & 0x1FFFFFF, data >> 27 & 0xF, pointers, bool(data >> 55 & 1))
+        return cls(data >> 25 & 3, data & 0x1FFFFFF, data >> 27 & 0xF, pointers, bool(data >> 55 & 1),
+                   bool(data >> 56 & 1))
 
     def listed(self):
         return [self.pointers[number] for number in range(POINTERS) if self.pointer_valid >> number & 1]
@@ -507,8 +510,9 @@ class ReplicaDirectory:
         way = self.poison_target >> 9 & 7
         entries, repaired = self._read_set(set_index)
         dirty = set()
+        # the cleared way keeps the set lost, because replicas of the lost line may still be held
         if entries[way].state == POISONED:
-            entries[way] = DirectoryEntry()
+            entries[way] = DirectoryEntry(lost=True)
             dirty.add(way)
         self._write_set(set_index, entries, dirty, repaired)
         self.poison_busy = False
@@ -521,35 +525,35 @@ class ReplicaDirectory:
         tag = directory_tag(line)
         entries, repaired = self._read_set(set_index)
         dirty = set()
-        poisoned = any(entry.state == POISONED for entry in entries)
+        lost = any(entry.state == POISONED or entry.lost for entry in entries)
         hit = next((way for way, entry in enumerate(entries) if entry.state == VALID and entry.tag == tag), None)
 
         if request.message == "WRITE":
-            self._decide_write(request, pending, entries, dirty, hit, poisoned)
+            self._decide_write(request, pending, entries, dirty, hit, lost)
         elif request.message == "REPLICA_READ":
-            self._decide_read(request, pending, entries, dirty, hit, poisoned, set_index)
+            self._decide_read(request, pending, entries, dirty, hit, lost, set_index)
         else:
             raise ValueError(f"{request.message} is not a REQ message")
 
         self._write_set(set_index, entries, dirty, repaired)
 
-    def _decide_write(self, request, pending, entries, dirty, hit, poisoned):
+    def _decide_write(self, request, pending, entries, dirty, hit, lost):
         line = request.line
         if pending is not None:
             self._allocate(line, False, request.source, request.request_id, 0, pending)
-        elif (hit is not None and entries[hit].holders()) or (hit is None and poisoned):
+        elif (hit is not None and entries[hit].holders()) or (hit is None and lost):
             if hit is None:
                 mask = ALL_SLICES & ~(1 << self.slice_id)
             else:
                 mask = entries[hit].holder_mask(self.slice_id)
-                entries[hit] = DirectoryEntry()
+                entries[hit] = DirectoryEntry(lost=lost)
                 dirty.add(hit)
             index = self._allocate(line, False, request.source, request.request_id, mask, None)
             self._send_fwd(Flit("INVALIDATE", source=self.slice_id, line=line, pwt_index=index), mask)
         else:
             self.llc_home.append(LlcCommand("WRITE_GRANT", line, request.source, request_id=request.request_id))
 
-    def _decide_read(self, request, pending, entries, dirty, hit, poisoned, set_index):
+    def _decide_read(self, request, pending, entries, dirty, hit, lost, set_index):
         line = request.line
         requester = request.source
         all_poisoned = all(entry.state == POISONED for entry in entries)
@@ -580,7 +584,7 @@ class ReplicaDirectory:
                     index = self._allocate(recalled, True, 0, 0, mask, self._youngest(recalled))
                     self._send_fwd(Flit("INVALIDATE", source=self.slice_id, line=recalled, pwt_index=index), mask)
             pointers = [requester] + [0] * (POINTERS - 1)
-            entries[way] = DirectoryEntry(VALID, directory_tag(line), 1, pointers, poisoned)
+            entries[way] = DirectoryEntry(VALID, directory_tag(line), 1, pointers, lost, lost)
             dirty.add(way)
 
         grant = Flit("REPLICA_GRANT", self.slice_id, requester, line, fill_tag=request.fill_tag)

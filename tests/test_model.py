@@ -71,9 +71,9 @@ def write_grants(model):
     return [command.request_id for command in model.llc_home if command.command == "WRITE_GRANT"]
 
 
-def holders_entry(tag, holders, overflow=False):
+def holders_entry(tag, holders, overflow=False, lost=False):
     pointers = list(holders) + [0] * (rdir.POINTERS - len(holders))
-    return DirectoryEntry(rdir.VALID, tag, (1 << len(holders)) - 1, pointers, overflow)
+    return DirectoryEntry(rdir.VALID, tag, (1 << len(holders)) - 1, pointers, overflow, lost)
 
 
 def preload(model, set_index, way, entry):
@@ -252,6 +252,7 @@ def test_directory_entry_layout():
     assert DirectoryEntry(pointers=[0x3F, 0, 0, 0]).pack() == field_ones(36, 31)
     assert DirectoryEntry(pointers=[0, 0, 0, 0x3F]).pack() == field_ones(54, 49)
     assert DirectoryEntry(overflow=True).pack() == 1 << 55
+    assert DirectoryEntry(lost=True).pack() == 1 << 56
 
 
 # replica tag layout and even parity
@@ -644,7 +645,7 @@ def test_state_three_entry_read_as_poisoned():
     preload(model, 30, 3, state_three)
     line = line_at(30, 0x132)
     read(model, line, 6)
-    assert model.entry(30, 0) == holders_entry(0x132, [6], overflow=True)
+    assert model.entry(30, 0) == holders_entry(0x132, [6], overflow=True, lost=True)
     model.idle(2)
     write(model, line_at(30, 0x131), 7)
     assert invalidates(model) == [(line_at(30, 0x131), 0, OTHERS)]
@@ -653,12 +654,14 @@ def test_state_three_entry_read_as_poisoned():
         assert model.read_register(counter) == 0
     model.write_register(rdir.POISON_CLEAR, 3 << 9 | 30)
     model.idle()
-    assert model.entry(30, 3) == DirectoryEntry()
+    assert model.entry(30, 3) == DirectoryEntry(lost=True)
 
 
 # POISON_CLEAR takes the slot ahead of the next REQ and clears only a poisoned entry
 def test_poison_clear():
     model = configured()
+    for way in (0, 1, 4, 5, 6, 7):
+        preload(model, 28, way, holders_entry(0x10 + way, [1]))
     preload(model, 28, 2, DirectoryEntry(rdir.POISONED))
     preload(model, 28, 3, holders_entry(0x5, [1]))
     model.write_register(rdir.POISON_CLEAR, 3 << 9 | 28)
@@ -672,10 +675,129 @@ def test_poison_clear():
     model.write_register(rdir.POISON_CLEAR, 3 << 9 | 28)
     assert model.read_register(rdir.POISON_CLEAR) == 1 << 31 | 2 << 9 | 28
     line = line_at(28, 0x77)
-    write(model, line, 6, request_id=4)
-    assert model.entry(28, 2) == DirectoryEntry()
-    assert model.llc_home == [LlcCommand("WRITE_GRANT", line, 6, request_id=4)]
+    read(model, line, 6)
+    assert model.entry(28, 2) == holders_entry(0x77, [6], overflow=True, lost=True)
+    assert invalidates(model) == []
     assert not model.read_register(rdir.STATUS) & rdir.POISON_BUSY
+
+
+# LOST HOLDER LISTS
+
+def everyone_but(home):
+    return rdir.ALL_SLICES & ~(1 << home)
+
+
+def configured_as(home):
+    model = rdir.ReplicaDirectory()
+    model.write_register(rdir.CONTROL, home | rdir.REPL_EN)
+    return model
+
+
+def poisoned_by_write(model, line):
+    set_index = rdir.directory_set(line)
+    other = line_at(set_index, 0x1234, home=model.slice_id)
+    write(model, other, 60, request_id=1)
+    assert invalidates(model) == [(other, 0, everyone_but(model.slice_id))]
+    assert model.entry(set_index, 0).state == rdir.POISONED
+    model.write_register(rdir.POISON_CLEAR, set_index)
+
+
+def poisoned_by_clear(model, line):
+    model.write_register(rdir.POISON_CLEAR, rdir.directory_set(line))
+
+
+def lose_holder_list(model, line, first, second, poison):
+    read(model, line, first)
+    inject(model, 3, way=0, bit_b=40, double=True)
+    read(model, line, second)
+    model.idle(2)
+    poison(model, line)
+
+
+POISONINGS = pytest.mark.parametrize("poison", [poisoned_by_write, poisoned_by_clear],
+                                     ids=["write-finds-error", "clear-finds-error"])
+
+
+# lost holder list: after POISON_CLEAR a write of the line still invalidates every other slice
+@POISONINGS
+def test_lost_holders_write_after_poison_clear_broadcasts(poison):
+    model = configured_as(21)
+    line = 0x49A0E2B6D5
+    lose_holder_list(model, line, 41, 52, poison)
+    write(model, line, 7, request_id=2)
+    flit, mask = model.fwd_out[-1]
+    assert (flit.message, flit.line, mask) == ("INVALIDATE", line, everyone_but(21))
+    assert write_grants(model) == []
+    assert model.read_register(rdir.ECC_DOUBLE_COUNT) == 1
+    assert model.directory[219][0] == rdir.ecc_encode(1 << 56)
+
+    for source in bits(mask):
+        model.receive_ack(ack(line, source, flit.pwt_index))
+    assert write_grants(model) == [2]
+
+
+# lost holder list: after POISON_CLEAR a new entry of the line starts overflowed
+@POISONINGS
+def test_lost_holders_new_entry_after_poison_clear_overflowed(poison):
+    model = configured_as(44)
+    line = 0x39D4EB7CEC
+    lose_holder_list(model, line, 3, 17, poison)
+    read(model, line, 24, fill_tag=0x2B)
+    assert fwd_sent(model)[-1] == ("REPLICA_GRANT", 24, line, 1 << 24)
+    entry = model.entry(499, 0)
+    assert entry.listed() == [24] and entry.overflow
+    stored = holders_entry(rdir.directory_tag(line), [24], overflow=True, lost=True)
+    assert model.directory[499][0] == rdir.ecc_encode(stored.pack())
+
+    write(model, line, 7, request_id=2)
+    flit, mask = model.fwd_out[-1]
+    assert (flit.message, flit.line, mask) == ("INVALIDATE", line, everyone_but(44))
+    assert model.directory[499][0] == rdir.ecc_encode(1 << 56)
+
+
+# an invalid entry with the mark makes the set lost and can be allocated
+def test_lost_mark_alone_makes_set_lost():
+    model = configured()
+    preload(model, 54, 0, DirectoryEntry(lost=True))
+    line = line_at(54, 0x10)
+    write(model, line, 7, request_id=1)
+    assert invalidates(model) == [(line, 0, OTHERS)]
+    assert write_grants(model) == []
+
+    read(model, line_at(54, 0x11), 6)
+    assert model.entry(54, 0) == holders_entry(0x11, [6], overflow=True, lost=True)
+
+
+# in a lost set a freed entry stores the mark, and an added holder keeps the entry's own mark
+def test_lost_set_free_and_add():
+    model = configured()
+    preload(model, 55, 7, DirectoryEntry(rdir.POISONED))
+    preload(model, 55, 1, holders_entry(0x41, [4]))
+    preload(model, 55, 2, holders_entry(0x42, [4], lost=True))
+    read(model, line_at(55, 0x41), 5)
+    read(model, line_at(55, 0x42), 5)
+    assert model.entry(55, 1) == holders_entry(0x41, [4, 5])
+    assert model.entry(55, 2) == holders_entry(0x42, [4, 5], lost=True)
+
+    write(model, line_at(55, 0x41), 6)
+    assert invalidates(model) == [(line_at(55, 0x41), 0, 1 << 4 | 1 << 5)]
+    assert model.directory[55][1] == rdir.ecc_encode(1 << 56)
+
+
+# the reset sweep ends the mark
+def test_lost_mark_ended_by_reset_sweep():
+    model = configured()
+    preload(model, 56, 2, DirectoryEntry(rdir.POISONED))
+    model.write_register(rdir.POISON_CLEAR, 2 << 9 | 56)
+    model.idle()
+    assert model.entry(56, 2) == DirectoryEntry(lost=True)
+
+    model.reset()
+    model.finish_sweep()
+    model.write_register(rdir.CONTROL, HOME | rdir.REPL_EN)
+    line = line_at(56, 0x10)
+    write(model, line, 7, request_id=1)
+    assert model.llc_home == [LlcCommand("WRITE_GRANT", line, 7, request_id=1)]
 
 
 # PENDING WRITES
