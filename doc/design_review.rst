@@ -60,7 +60,7 @@ open.
    * - DR7
      - medium
      - A double-bit error freed the way, so the next WRITE to the lost line missed and took the fast path while replicas still existed.
-     - The way is rewritten as poisoned. A miss in a set with a poisoned way acts as a hit on an overflowed entry until ``POISON_CLEAR``, so a WRITE invalidates every other slice and a new entry starts overflowed (interface, Home directory behaviour and Registers).
+     - The way is rewritten as poisoned and the set is lost. A miss in a lost set acts as a hit on an overflowed entry, so a WRITE invalidates every other slice and a new entry starts overflowed. Entry bit 56 keeps the set lost after ``POISON_CLEAR`` empties the way, until the sweep after the next core reset (interface, Home directory behaviour and Registers).
      - ``ecc`` (double error in an entry with holders, then a WRITE to its line after the bypass window expects a broadcast INVALIDATE; the bypass carries the entry as meant for two slots)
    * - DR8
      - medium

@@ -378,10 +378,14 @@ An access is a four-phase handshake on ``cfg_clk``. The master sets
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``, holding all
 four until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is high.
 The master then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The next
-access starts after ``cfg_ack`` is low. An access takes 11 to 12 ``cfg_clk``
-cycles, because the request and acknowledge each cross between the clocks
-through a two-flop synchronizer, and ``cfg_ack`` falls only once the core has
-seen the request fall.
+access starts after ``cfg_ack`` is low. An access takes 12 ``cfg_clk``
+cycles, counted from the edge at which the master raises ``cfg_req`` to the
+first edge at which it samples ``cfg_ack`` low again, for a master that lowers
+``cfg_req`` at the first edge at which it samples ``cfg_ack`` high. The
+request and acknowledge each cross between the clocks through a two-flop
+synchronizer, and ``cfg_ack`` falls only once the core has seen the request
+fall. The figure holds at the rated clocks (``clk`` 850 MHz, ``cfg_clk``
+100 MHz) in any phase between them.
 
 While the core is in reset (``rst_n`` low, or the macro sweep running),
 ``cfg_ack`` stays low and an access waits. It completes once the core is
@@ -452,6 +456,11 @@ Every register is cleared by a core reset.
      - RW
      - [8:0] set, [11:9] way; [31] busy (RO)
 
+``CONTROL``: ``SLICE_ID`` may be written only while the block holds no
+entry, that is after a core reset and before the first flit arrives. The
+directory tags leave out ``line[5:0]``, and a new ``SLICE_ID`` would rename
+every directory entry. ``REPL_EN`` can be written at any time.
+
 Error counts, logs and sticky bits count once per entry and request. A request
 that reads two entries with errors counts two, and ``ECC_LOG`` keeps a
 double error ahead of a single one, then the lower-numbered way.
@@ -461,26 +470,32 @@ entry stores it with bit ``BIT_A`` inverted, and with ``DOUBLE`` also bit
 ``BIT_B`` (which must differ). ``ARM`` then clears. A request writes an entry
 when it allocates, changes or frees it, and a poison clear when it clears it.
 The write-back of a corrected or newly poisoned entry does not take the
-injection. Bit numbers are
-those of the 64-bit entry below. Requests to the same set in the next two
-request slots take the entry from the bypass paths as it was meant to be, so
-the error is first seen by a later request that reads the array.
+injection. Bit numbers are those of the 64-bit entry below. Requests to the
+same set in the next two request slots take the entry from the bypass paths
+as it was meant to be, so the error is first seen by a later request that
+reads the array. A request in those slots that writes way ``WAY`` XOR 1, which
+shares the macro word, stores both entries as meant and removes the error.
 
 With ``RTB`` set, the injection goes to the replica tag bank instead: the next
 replica tag write of way ``WAY[0]`` stores the tag with bit ``BIT_A[4:0]``
 inverted (and ``BIT_B[4:0]`` with ``DOUBLE``). A replica tag write is a
 grant that installs into the way or an INVALIDATE that clears it. A request
 to the same set in the next slot takes the tag from the bypass as it was
-meant; a later one reads the array. One flipped bit shows as a
-parity error. Two flipped bits pass the parity check unseen, as a real double
-error would.
+meant; a later one reads the array. If the request in that slot writes the
+other way of the set, it stores both tags as meant and removes the error. One
+flipped bit shows as a parity error. Two flipped bits pass the parity check
+unseen, as a real double error would.
 
 ``POISON_CLEAR``: a write starts the clear of the named entry and sets busy.
 The clear takes one request slot of the directory pipeline ahead of the next
-REQ, and writes the encoded empty entry if the entry is poisoned; any other
-entry is left alone. The slot reads the set like a request, so it also
-corrects and counts errors in the other entries. Busy then falls. A write
-while busy is ignored.
+REQ. If the entry is poisoned, the slot stores it as an invalid entry with
+bit 56 set. An entry that is not poisoned is kept. The cleared way can be
+allocated again, but the set stays lost (Home directory behaviour), because
+replicas of the lost line may remain in other slices. The slot reads the set
+like a request, so it also handles errors in every entry of the set as a
+request does. A single-bit error in the named entry is corrected, counted and
+written back. A double-bit error found there is counted, and the slot clears
+the entry as a poisoned one. Busy then falls. A write while busy is ignored.
 
 Directory entries
 -----------------
@@ -504,7 +519,7 @@ entry is 64 bits:
    * - 55
      - overflow
    * - 56
-     - reserved, 0
+     - lost: a double-bit error lost a holder list in this set
    * - 63:57
      - SEC-DED check
 
@@ -528,7 +543,8 @@ Replica tags
 The replica tag bank holds this slice's two reserved ways for 1,024 sets,
 indexed by ``line[15:6]``. Each tag is 32 bits: [29:0] the tag
 ``{line[39:16], line[5:0]}``, [30] valid, [31] even parity over all 32 bits.
-A tag whose parity is wrong counts one parity error.
+A cleared way is stored as all zeros, the same word that the sweep writes. A
+tag whose parity is wrong counts one parity error.
 
 Home directory behaviour
 ------------------------
@@ -541,10 +557,10 @@ WRITE from slice W for line L, in order of precedence:
 
 1. L has a pending-write entry: a new entry is made for L, ordered behind the
    youngest entry of L, with an empty ack mask.
-2. L hits in the directory with a holder, or misses in a set with a poisoned
-   way: INVALIDATE goes to the holders' mask (overflowed or poisoned: every
-   slice but this one), a new entry holds that mask, and the directory entry
-   is freed.
+2. L hits in the directory with a holder, or misses in a lost set (below):
+   INVALIDATE goes to the holders' mask (overflowed, or a miss: every slice
+   but this one), a new entry holds that mask, and a hit entry is freed.
+   WRITE_GRANT waits for the acks.
 3. Otherwise (a miss, or a hit with no holder): WRITE_GRANT goes to the LLC
    pipeline at once, and a hit entry is left as it is. This is the fast path.
 
@@ -558,10 +574,11 @@ REPLICA_READ from slice R for line L with fill tag F:
 3. L misses: it takes the lowest invalid way, or else a victim among the
    valid ways: the fewest holders (overflow counts as more than four), and
    among those the first at or after a round-robin pointer (one for the whole
-   directory), which then moves past it. A victim with holders is recalled:
-   INVALIDATE to its mask (overflowed: every slice but this one) ahead of the
-   REPLICA_GRANT, and a recall entry with that mask, granted as RECALL_DONE.
-   The new entry holds R, with overflow set if the set has a poisoned way.
+   directory, at way 0 after a core reset), which then moves past it. A
+   victim with holders is recalled: INVALIDATE to its mask (overflowed: every
+   slice but this one) ahead of the REPLICA_GRANT, and a recall entry with
+   that mask, granted as RECALL_DONE.
+   The new entry holds R, with overflow set if the set is lost.
    REPLICA_GRANT to R and REPLICA_SEND to the LLC pipeline.
 
 A poisoned way is never a victim and never hits. A poisoned entry is stored as
@@ -572,9 +589,13 @@ correct. A new pending-write entry takes the lowest free index.
 
 A single-bit error in any entry read by a request is corrected before the
 decision, and the corrected entry is written back in the same request's write
-slot. A double-bit error makes the way poisoned (state 2) and counts; the
-line's holder list is lost, so the set is then handled as stated above until
-``POISON_CLEAR``.
+slot. A double-bit error is counted, and the way is poisoned (state 2) already
+for the decision of the request that reads it. The line's holder list is lost,
+and the set is handled as lost from that request on. A set is lost when any
+of its ways is poisoned or has bit 56 set. Every entry that a request frees or
+allocates in a lost set is stored with bit 56 set, and so is the entry that a
+``POISON_CLEAR`` empties. The set therefore stays lost until the sweep after
+the next core reset. An entry that gains a holder keeps its own bit 56.
 
 Pending writes
 --------------
@@ -621,7 +642,8 @@ with one RSP slot and one LLC slot reserved.
   parity error is counted.
 - INVALIDATE for L from home H with index I: every way that holds L, and every
   way with a parity error, is cleared. If any was, REPLICA_DROP names those
-  ways. INV_ACK (L, I) goes to H, and leaves only after the REPLICA_DROP and
+  ways and carries L, also when the only way named is one with a parity
+  error. INV_ACK (L, I) goes to H, and leaves only after the REPLICA_DROP and
   every earlier command of the replica tag bank have been taken by the LLC
   pipeline.
 
@@ -676,7 +698,9 @@ returned is that of a completed read.
 A register port reset alone (``cfg_rst_n`` low) abandons the access in
 progress: ``cfg_ack`` falls, and the core side returns to idle once it sees
 the request fall. A write that had already reached the core may have taken
-effect. Core traffic is not affected.
+effect. A request that the master still holds high when the reset ends runs
+again and completes, so such a write takes effect a second time. Core traffic
+is not affected.
 
 Scan
 ----

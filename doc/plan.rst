@@ -132,8 +132,12 @@ Dual-Core Itanium-Family Processor". There, ECC corrects one error and detects
 two in each 256-bit chunk, and firmware writes the corrected data back. We
 correct in the C stage and write the corrected entry back in hardware, in the
 same request's write slot. A double-bit error leaves no holder list to trust,
-so the way is rewritten as poisoned and the set is handled as overflowed until
-``POISON_CLEAR``. The rest of that passage is background to us.
+so the way is rewritten as poisoned and the set is handled as lost. A write
+that misses in a lost set invalidates by broadcast, and a new entry there
+starts overflowed. The entries that requests free or allocate in the set, and
+the one that ``POISON_CLEAR`` empties, carry a mark (entry bit 56), which
+keeps the set lost until the sweep after the next core reset. The rest of that
+passage is background to us.
 
 Queues and credits
 ------------------
