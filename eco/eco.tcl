@@ -52,6 +52,26 @@ if {$::env(ECO_UNTIL) eq "base"} {
 # A base with global routes only is routed globally again in this session, so that the incremental route
 # of the ECO's nets sees the usage of all the others
 if {!$routed} { log_cmd global_route }
+
+# The base's hold buffers between llc_ready and its input buffer go, because the chain delays it by far more.
+# They go ahead of the incremental route: removed inside it, the router cannot join the merged net's routes
+# and stops (GRT-0703). The merged net is routed again with the chain, whose pins it gains.
+set hold_buffers {}
+set net [[$block findBTerm llc_ready] getNet]
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} break
+  set inst [[lindex $loads 0] getInst]
+  if {![string match hold* [$inst getName]]} break
+  lappend hold_buffers [$inst getName]
+  set net [[$inst findITerm Y] getNet]
+}
+if {[llength $hold_buffers]} { remove_buffers {*}$hold_buffers }
+puts "ECO: [llength $hold_buffers] hold buffers removed from llc_ready"
+
 log_cmd global_route -start_incremental
 
 # RESERVED CHANNELS
@@ -137,23 +157,6 @@ proc along {points distance} {
   }
   return [list $x1 $y1]
 }
-
-# The base's hold buffers between llc_ready and its input buffer go, because the chain delays it by far more
-set hold_buffers {}
-set net [[$block findBTerm llc_ready] getNet]
-while {1} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] != 1} break
-  set inst [[lindex $loads 0] getInst]
-  if {![string match hold* [$inst getName]]} break
-  lappend hold_buffers [$inst getName]
-  set net [[$inst findITerm Y] getNet]
-}
-if {[llength $hold_buffers]} { remove_buffers {*}$hold_buffers }
-puts "ECO: [llength $hold_buffers] hold buffers removed from llc_ready"
 
 foreach name $llc_pins {
   set bterm [$block findBTerm $name]
