@@ -42,23 +42,30 @@ Clocks and resets
 
 The ECO revision keeps the base's clock tree cell for cell, so its insertion
 delay is the base's but for the load of its own wiring. The Liberty views of
-each revision carry its latency.
+each revision carry its latency. The figures below are those of the layouts
+whose views are committed (run r34, own clock check and sign-off).
 
-.. list-table:: Clock insertion at the ``clk`` pin, latest sink, routed (ps)
+.. list-table:: Clock tree of ``clk``, routed: insertion at the latest sink and skew over all sinks (ps)
    :header-rows: 1
 
    * - corner
      - base revision
      - ECO revision
    * - SS
-     - 348.2 (run r30; 460.0 in run r26)
-     - 349.7 (run r30; 460.4 in run r27)
+     - 355.7 / 113.7
+     - 357.9 / 111.0
    * - TT
-     - 280.9 (run r30; 363.6 in run r26)
-     - 282.2 (run r30; 364.0 in run r27)
+     - 280.8 / 99.3
+     - 282.4 / 97.3
    * - FF
-     - 245.4 (run r30; 310.3 in run r26)
-     - 246.5 (run r30; 310.6 in run r27)
+     - 240.8 / 91.0
+     - 242.2 / 89.4
+
+The plan's limits are 350 ps of insertion and 80 ps of skew at every
+corner. Skew misses that limit at every corner on both revisions, and
+insertion misses it at SS. This stays open in the pending row
+``clock_tree``, so the tile must allow for the latency and skew above when
+it balances its own tree and times paths into the block.
 
 The plan keeps 10 ps of hold inside the block, because flat timing of the
 tile reads hold inside a block 4 to 6 ps worse than the block alone.
@@ -70,8 +77,8 @@ tile reads hold inside a block 4 to 6 ps worse than the block alone.
      - base revision
      - ECO revision
    * - FF
-     - +9.9 (run r30; +10.6 in run r26)
-     - +9.4 (run r30; +10.6 in run r27)
+     - +12.0
+     - +9.0 (1.0 ps short of the 10 ps kept for the tile)
 
 
 Pin sides
@@ -136,10 +143,9 @@ fakeram_256x128 and 1.8 mW per fakeram_256x64, 31.2 mW in all.
 
 The M8 and M9 straps are 1.6 um wide at a 5.4 um pitch, VDD and VSS
 alternating. Fed at the bumps' 16 um pads over those straps, the block drops
-0.92% (6.44 mV) on VDD and 0.92% on VSS at its sign-off power of 72.5 mW
-(run r26; run r24: 0.92% at 72.4 mW). The ECO revision keeps the grid, the bump feed points and the
-macro power, and adds 373 small buffers (run r27: 0.92% on each rail at
-72.8 mW).
+0.92% on VDD and 1.09% (7.65 mV) on VSS at its sign-off power of 74.5 mW (run r34). The ECO revision
+keeps the grid, the bump feed points and the macro power, and adds
+364 small buffers (run r34: 0.92% on VDD and 1.09% on VSS at 74.7 mW).
 
 ECO revision
 ------------
@@ -156,7 +162,7 @@ is ``signoff/rdir_eco.toml``.
      - base revision
      - ECO revision
    * - RTL and synthesized netlist
-     - as frozen
+     - as built
      - the base's, unchanged
    * - ``llc_*`` pins
      - east edge
@@ -172,37 +178,25 @@ is ``signoff/rdir_eco.toml``.
      - unchanged
    * - cells added and moved
      -
-     - at most 1,500, no flop added (373 repeaters, 0 moved, run r27)
+     - at most 1,500, no flop added (364 repeaters, 0 moved, run r34)
    * - timing repair after its route
      - buffers for slew, capacitance and hold, routed with every other wire held, then threshold swaps
      - threshold swaps only, counting the port budgets from sign-off's register
 
-Run r27 built the ECO revision on run r26's layout to GDS and views, and
-signed it off (``SIGNOFF PASS``): setup +5.3 ps at SS and hold +10.6 ps at
-FF, after 149 threshold swaps on ``llc_ready`` paths, whose routed wires
-read 115.0 ps slower than the global route's estimate. The swaps count the
-port budgets from the register that sign-off chooses, nearest the mean
-clock arrival at SS on the extraction.
-
-Run r31 built it again on the release's base (run r31's finish stage),
-with ``llc_ready``'s chain of BUFx6f SLVT: 375 repeaters, 0 moved, and
-``SIGNOFF PASS`` with setup +7.1 ps at SS and hold +9.6 ps at FF after 56
-threshold swaps (``runs/r31_slew_and_llc_ready.rst``).
-
-Run r33, the release run from an empty build directory at release 1.0, built
-it on that run's base: 375 repeaters, 0 moved, and ``SIGNOFF PASS`` with
-setup +10.2 ps at SS and hold +10.8 ps at FF after 54 threshold swaps
-(``runs/r33_release.rst``).
+The threshold swaps count the port budgets from the register that sign-off
+chooses, nearest the mean clock arrival at SS on the extraction. Run r34
+built the ECO revision on that run's base: 364 repeaters, 0 moved, and
+``SIGNOFF PASS`` with setup +10.8 ps at SS and hold +9.0 ps at FF after 2
+threshold swaps (``runs/r34_relayout.rst``).
 
 Hand-off views
 --------------
 
 ``make views`` builds these views from the final routed database into
-``build/views/VARIANT/``. The LEF and Liberty views are also committed in
-``views/``, and sign-off holds them equal to a fresh build. GDS, netlist and
-SPEF are never committed. Run r28's ``make signoff`` at commit bc0ea64 wrote
-the views of both revisions again, byte for byte equal to the committed
-ones.
+``build/views/VARIANT/``. The LEF and Liberty views of both revisions are
+also committed in ``views/`` and ``views/eco/``, from the layouts of run
+r34, and sign-off's ``rebuilt`` check holds them equal to a fresh build.
+GDS, netlist and SPEF are never committed.
 
 - GDS (``6_final.gds`` in the flow's results).
 - LEF abstract ``rdir.lef``, with the keep-out left open on M1 to M7.

@@ -14,62 +14,63 @@ edge for the tile's new mesh-stop floorplan, with tighter port budgets.
 edge, the replica tag group in the north-east corner, the keep-out in the
 south-east corner](doc/layout.png)
 
-The picture is the final layout of run r33, rendered by `make layout-picture
+The picture is the final layout of run r34, rendered by `make layout-picture
 LAYOUT_ODB=build/flow/results/asap7/rdir/main/6_final.odb`.
 
-**Status: release 1.0 is commit `e242c5a`. Run r33 (`runs/r33_release.rst`),
-one `make signoff RECORD=1 NUM_CORES=14` at that commit from an empty build
-directory, built both revisions, their views and every check in 2 h 39 min.
-Both revisions read `SIGNOFF PASS`, `rebuilt` included, and `signoff run
---release` passes on both there. The own clock check misses skew on both
-revisions and insertion at SS on the ECO revision (pending row
-`clock_tree`), so `make signoff` ends with status 2.**
+**Status: run r34 (`runs/r34_relayout.rst`) laid out both revisions again
+on the RTL with the lost-set mark and the INJECT hand-off (commits
+`de6f5a3` and `1a43815`), from an empty build directory, and signed both
+off: `SIGNOFF PASS` on each, `rebuilt` included, with the views of that
+run committed. The own clock check misses insertion at SS and skew on both
+revisions (pending row `clock_tree`), so `make signoff` ends with status 2,
+and the ECO revision misses the 10 ps of hold kept for the tile by 1.0 ps.
+Release 1.0 (commit `e242c5a`) has both RTL defects and is superseded.**
 
-- `rdir`: run r33, `SIGNOFF PASS`, 29 checks passed (`record` wrote
-  `runs/signoff.csv`). Setup +9.9 ps at SS, hold +14.4 ps at FF (the 10 ps
+- `rdir`: run r34, `SIGNOFF PASS`, 29 checks passed (`record` wrote
+  `runs/signoff.csv`). Setup +7.0 ps at SS, hold +12.0 ps at FF (the 10 ps
   kept for the tile is met), no signal pin over the slew limit (worst
-  0.2673 ns at SS), clock-pin slew 48.7 ps at TT, routing, DRC, LVS, IR
-  drop 0.92%, power 74.4 mW, 54,328 cells. Own checks: the four-state run,
+  0.302 ns at SS), clock-pin slew 46.7 ps at TT, routing, DRC, LVS, IR
+  drop 1.09%, power 74.5 mW, 54,209 cells. Own checks: the four-state run,
   the scan shift, the SLVT share and the floorplan and scan check pass;
-  the clock check reads SS 349.0 ps of insertion (limit 350, met) and
-  112.1 ps of skew (limit 80, missed).
-- `rdir_eco`: run r33's ECO revision on that base, `SIGNOFF PASS`, 30
-  checks passed. Setup +10.2 ps at SS (`llc_ready` +26.4 ps by the ECO's
-  own timing after 54 threshold swaps), hold +10.8 ps at FF, no signal pin
-  over the slew limit (worst 0.2973 ns), 375 cells added and 0 moved, no
-  flop added. Own checks: the four-state run, the ECO check, the floorplan
-  and scan check, the scan shift and the SLVT share pass; the clock check
-  misses skew and insertion at SS (SS 355.3 ps and 117.7 ps).
+  the clock check reads SS 355.7 ps of insertion (limit 350) and 113.7 ps
+  of skew (limit 80), both missed.
+- `rdir_eco`: run r34's ECO revision on that base, `SIGNOFF PASS`, 30
+  checks passed. Setup +10.8 ps at SS (`llc_ready` +12.3 ps by the ECO's
+  own timing after its threshold swaps), hold +9.0 ps at FF (1.0 ps short
+  of the tile's 10 ps), no signal pin over the slew limit (worst 0.3021
+  ns), 364 cells added, 1 removed and 0 moved, no flop added. Own checks:
+  the four-state run, the ECO check, the floorplan and scan check with the
+  LLC pins on the south edge's west half, the scan shift and the SLVT
+  share pass; the clock check misses skew and insertion at SS (SS 357.9 ps
+  and 111.0 ps).
 
 ## Targets and results
 
-Each figure names its run. Both columns come from run r33: its sign-off
-runs and own checks at commit `e242c5a`. Run r31 (the layouts signed off
-before a build from an empty build directory rebuilt them) is given for
-comparison.
+Each figure names its run. Both columns come from run r34: its sign-off
+runs and own checks on the layouts of the RTL with both mends.
 
 | target | limit | `rdir` | `rdir_eco` |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup WNS +9.9 ps (r33, sign-off; r31: +7.1 ps) | setup WNS +10.2 ps (r33, sign-off; r31: +7.1 ps) |
-| hold at FF | met | +14.4 ps (r33, sign-off; r31: +9.9 ps) | +10.8 ps (r33, sign-off; r31: +9.6 ps) |
-| hold margin kept for flat timing in the tile | 10 ps | met (r33: +14.4 ps; r31: missed by 0.1 ps) | met (r33: +10.8 ps; r31: missed by 0.4 ps) |
-| port budgets in func mode (mesh, LLC) | 470 and 410 ps; 590 and 530 ps in the ECO | met (r33, sign-off) | met (r33, sign-off; `llc_ready` +26.4 ps and LLC outputs +53.9 ps by the ECO's own timing) |
-| directory request interval | at most 2.0 cycles | 2.00 (r33, sign-off bench) | same RTL |
-| fast-path write latency | at most 8 cycles | 8 (r33, sign-off bench) | same RTL |
-| placed cells | about 50,000 | 49,855 synthesized, 54,328 in the final layout (r33; r31: 54,300) | 375 added, 0 moved, no flop added (r33; limit 1,500); 54,703 cells |
-| starting utilization, outline | 52%, 1.5:1 | 51.97% at placement, core 248.616 x 165.780 um, die 43,024.4 um2 (limit 43,025) | outline frozen |
-| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 349.0 and 112.1 ps, TT 281.0 and 102.2, FF 245.1 and 96.3 (r33, `clock-check`; skew missed; r31: SS 349.8 and 113.8) | SS 355.3 and 117.7 ps, TT 287.8 and 108.3, FF 252.1 and 102.9 (r33, `clock-check`; skew and SS insertion missed; r31: SS 351.5 and 115.2) |
-| clock-pin slew at TT | 60 ps | 48.7 ps, 0 of 9,146 pins over (r33, sign-off; r31: 53.8 ps) | 48.7 ps, 0 of 9,146 pins over (r33, sign-off) |
-| signal slew at SS | 0.32 ns | 0 pins over, worst 0.2673 ns (r33, sign-off; r31: 0.2707 ns) | 0 pins over, worst 0.2973 ns (r33, sign-off) |
-| routing, DRC, LVS | clean | all three pass (r33, sign-off) | all three pass (r33, sign-off) |
-| static IR drop per rail, at the tile's bumps | 2% | 0.92% (6.46 mV) on the worse rail (r33, sign-off) | 0.92% on the worse rail (r33, sign-off) |
-| power (sign-off's workload at TT) | | 74.4 mW (r33, sign-off; r31: 74.4 mW) | 74.7 mW (r33, sign-off) |
-| RTL comparison | every register equal | passes (r33, sign-off) | passes, and equivalence with the base's synthesized netlist (r33, sign-off) |
-| SLVT share of cells | at most 35% | 10.4% of 54,328 cells (r33, `vt-check`) | 10.5% of 54,703 cells (r33, `vt-check`) |
-| scan shift, eight chains | every chain | passes (r33, `scan-sim`: 9,146 flops in eight chains) | passes (r33, `eco-scan-sim`: 9,146 flops in eight chains) |
-| mutants caught | 26 of 30, 14 of 20 control | passes (r33, sign-off: 29 of 30 and 20 of 20) | same RTL |
-| coverage | 90% lines and branches | passes (r33, sign-off: 100% of lines, 99.75% of branches) | same RTL |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (r33), 29 checks passed; `--release` passes (30 checks) | SIGNOFF PASS (r33), 30 checks passed; `--release` passes (31 checks) |
+| core clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup WNS +7.0 ps (r34, sign-off) | setup WNS +10.8 ps (r34, sign-off) |
+| hold at FF | met | +12.0 ps (r34, sign-off) | +9.0 ps (r34, sign-off) |
+| hold margin kept for flat timing in the tile | 10 ps | met (r34: +12.0 ps) | missed by 1.0 ps (r34: +9.0 ps) |
+| port budgets in func mode (mesh, LLC) | 470 and 410 ps; 590 and 530 ps in the ECO | met (r34, sign-off) | met (r34, sign-off; `llc_ready` +12.3 ps and LLC outputs +56.1 ps by the ECO's own timing) |
+| directory request interval | at most 2.0 cycles | 2.00 (r34, sign-off bench) | same RTL |
+| fast-path write latency | at most 8 cycles | 8 (r34, sign-off bench) | same RTL |
+| placed cells | about 50,000 | 49,666 synthesized, 54,209 in the final layout (r34) | 364 added, 1 removed, 0 moved, no flop added (r34; limit 1,500); 54,572 cells |
+| starting utilization, outline | 52%, 1.5:1 | 51.91% at placement, core 248.616 x 165.780 um, die 43,024.4 um2 (limit 43,025) (r34) | outline frozen |
+| insertion delay, skew (all sinks, every corner) | 350 ps, 80 ps | SS 355.7 and 113.7 ps, TT 280.8 and 99.3, FF 240.8 and 91.0 (r34, `clock-check`; SS insertion and skew missed) | SS 357.9 and 111.0 ps, TT 282.4 and 97.3, FF 242.2 and 89.4 (r34, `clock-check`; SS insertion and skew missed) |
+| clock-pin slew at TT | 60 ps | 46.7 ps, 0 of 9,155 pins over (r34, sign-off) | 46.6 ps, 0 of 9,155 pins over (r34, sign-off) |
+| signal slew at SS | 0.32 ns | 0 pins over, worst 0.302 ns (r34, sign-off) | 0 pins over, worst 0.3021 ns (r34, sign-off) |
+| routing, DRC, LVS | clean | all three pass (r34, sign-off) | all three pass (r34, sign-off) |
+| static IR drop per rail, at the tile's bumps | 2% | 1.09% (7.65 mV) on VSS, 0.92% on VDD (r34, sign-off) | 1.09% on VSS (r34, sign-off) |
+| power (sign-off's workload at TT) | | 74.5 mW (r34, sign-off) | 74.7 mW (r34, sign-off) |
+| RTL comparison | every register equal | passes (r34, sign-off) | passes, and equivalence with the base's synthesized netlist (r34, sign-off) |
+| SLVT share of cells | at most 35% | 10.2% of 54,209 cells (r34, `vt-check`) | 10.2% of 54,572 cells (r34, `vt-check`) |
+| scan shift, eight chains | every chain | passes (r34, `scan-sim`: 9,155 flops in eight chains) | passes (r34, `eco-scan-sim`: 9,155 flops in eight chains) |
+| mutants caught | 26 of 30, 14 of 20 control | passes (r34, sign-off: 29 of 30 and 20 of 20) | same RTL |
+| coverage | 90% lines and branches | passes (r34, sign-off: 100% of lines, 99.75% of branches) | same RTL |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (r34), 29 checks passed | SIGNOFF PASS (r34), 30 checks passed |
 
 Figures come from the run records in `runs/` (one table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`) and from `signoff run` reports. The
@@ -84,12 +85,15 @@ itself has no pending row.
 
 ## RTL freeze
 
-The RTL is frozen at commit `078df3e`. Its synthesis (run r13) gives 50,080
+The RTL was frozen at commit `078df3e`. Its synthesis (run r13) gave 50,080
 cells and 6,716.5 um2, 7,384.0 um2 with the scan twins. At 52% starting
 utilization and 1.5:1 the core is 248.616 x 165.780 um (41,215.5 um2, 51.99%)
 and the die 252.936 x 170.100 um (43,024.4 um2). Later RTL changes need a
 reason from a report, a review or a failing test (see the plan, RTL freeze).
-Line and branch coverage runs in CI.
+Commits `de6f5a3` and `1a43815` mend two defects that tests at the ports
+found: the lost-set mark in entry bit 56, and the hand-off of ARM between
+an injection that is taken and an INJECT write. Run r34's synthesis of that
+RTL gives 49,666 cells. Line and branch coverage runs in CI.
 
 ## What is in the repository
 
@@ -190,12 +194,10 @@ build. `make eco-views` and `make eco-views-commit` do the same for the ECO
 revision, into `build/views/eco/` and `views/eco/`. Netlist, SPEF, SDC and
 GDS are never committed.
 
-The views in `views/` and `views/eco/` are those that run r33 rebuilt from
-an empty build directory (sign-off's `rebuilt` passes on both revisions).
-They were committed at `e242c5a` from run r32's base and from an ECO
-revision built on it at `d669467`, by `make views-commit` and `make
-eco-views-commit`. Against run r31's, the Liberty arcs differ, since the tree
-stage now follows the placement alone; the LEF abstracts are unchanged.
+The views in `views/` and `views/eco/` are those of run r34's final
+layouts of the two revisions, written by `make views-commit` and `make
+eco-views-commit`; sign-off's `rebuilt` passes on both. Against release
+1.0's, the Liberty views changed and the LEF abstracts did not.
 
 | view | file | how it is made |
 |---|---|---|
@@ -211,55 +213,58 @@ read and the clocks propagated, so its arcs carry the clock tree's insertion
 delay. The constraints are read without `set_driving_cell`, because
 `write_timing_model` counts the clock port's driver into every arc.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `e242c5a`: the frozen RTL, the flow with the clock
-plan of run r30, the ECO stage's signal repeaters and the scan restitch that
-follows the placement alone, the ECO revision with `llc_ready`'s BUFx6f
-chain, and the views of both revisions. Run r33 (`runs/r33_release.rst`)
-built it all at that commit from an empty build directory in one `make
-signoff RECORD=1 NUM_CORES=14`. Both configurations read `SIGNOFF PASS`
-there, and `signoff run signoff/rdir.toml --release` and `signoff run
-signoff/rdir_eco.toml --release` pass on run r33's layouts.
+Release 1.0 is commit `e242c5a`, built from an empty build directory and
+signed off on both revisions in run r33 (`runs/r33_release.rst`). Its RTL
+has the two defects that commits `de6f5a3` and `1a43815` mend: after
+`POISON_CLEAR` a WRITE of a line whose holder list was lost could be
+granted while replicas remained, and an INJECT write that met the taking
+of the old arming could lose its ARM. It is superseded.
 
-Commit `b06d50c` was signed off before it (run r31), but on layouts that a
-build from an empty build directory did not rebuild (run r32): the tree
-stage's scan restitch read the list that an earlier run of the stage had
-written. Commit `d669467` removed that cause.
+The mended design was laid out in run r34, in this checkout's build
+directory, which was empty at its start. The ECO script changed during the
+run (commit `913dcbd`), and the views were committed after it, so no single
+`make signoff` from a clean clone has built this commit yet, and `signoff
+run --release` has not been run on it.
 
-What is open in it:
+What is open:
 
-- the own clock check: skew on both revisions, and insertion at SS on the
-  ECO revision (row `clock_tree`);
-- the flow's own timing bounds `scan_en` at the functional clock, which no
-  mode of sign-off does, so its last setup figure (-15.8 ps in run r33) is
-  not sign-off's (+9.9 ps).
+- the own clock check: insertion at SS and skew on both revisions (row
+  `clock_tree`);
+- the ECO revision's hold, 1.0 ps short of the 10 ps kept for the tile.
 
 ## Open items
 
+- The ECO revision's hold misses the 10 ps kept for the tile by 1.0 ps (run
+  r34). The path is a scan link in way pair 2, `macro_wd[27]` through two
+  hold buffers to the SI pin of `macro_wd[51]`, whose capture leaf
+  `clkbuf_leaf_93_clk` drives 50.1 fF at FF against 30.5 fF on the launch
+  side. The ECO revision repairs only by threshold swaps, and both hold
+  buffers are already at the slowest threshold, so its swap step found no
+  cell to try. A hold repair with new buffers and a held route, as the
+  base's ECO stage has, was not built for the ECO revision.
 - The flow's constraints leave `scan_en` free and time it from the edge at
   the functional clock, so that repair sees the shift paths. Into the
-  falling-edge flops `dir_ctrl.g_pair[1].way_pair.macro_wd[*]` that path
-  has half a cycle, and in run r33 it was the flow's 14 worst setup
-  endpoints (-15.8 ps after the threshold swaps, which spent five rounds on
-  it). Sign-off holds `scan_en` at 0 in func mode and at 1 in shift mode,
-  so it times no change of `scan_en`; with sign-off's extraction the flow's
-  timer read sign-off's worst path at the same +9.9 ps. The bound that the
-  flow applies is tighter than any mode, and its own last setup figure is
-  not sign-off's.
+  falling-edge flops `macro_wd[*]` of the way pairs that path has half a
+  cycle, and in run r33 it was the flow's 14 worst setup endpoints (-15.8
+  ps after the threshold swaps). Sign-off holds `scan_en` at 0 in func mode
+  and at 1 in shift mode, so it times no change of `scan_en`. In run r34
+  the flow's last setup figure (+7.0 ps) and sign-off's (+7.0 ps) agree,
+  but the bound that the flow applies is still tighter than any mode.
 - The ECO stage's second round aims its hold repair at 15 ps (commit
-  `cb9c75f`). On run r33's layout it put in 72 hold buffers and ended at
-  +14.4 ps by sign-off, with clock-pin slew at 48.7 ps at TT; on run r31's
-  it gave +9.9 ps and 53.8 ps. It is kept.
-- Reproducibility holds at 14 threads on this machine (run r33 repeated run
-  r32's stages byte for byte); the detailed router's result follows the
+  `cb9c75f`). On run r34's layout it put in 63 hold buffers and ended at
+  +12.0 ps by sign-off, with clock-pin slew at 46.7 ps at TT.
+- Reproducibility was shown at 14 threads on this machine for release 1.0
+  (run r33 repeated run r32's stages byte for byte); run r34's layouts have
+  not been rebuilt a second time. The detailed router's result follows the
   thread count, so another count builds another layout, which `rebuilt`
   then refuses.
-- Clock tree: insertion and skew stay open, skew above all (run r33: SS
-  349.0 ps and 112.1 ps on the base, 355.3 ps and 117.7 ps on the ECO
-  revision, limits 350 and 80). In the ECO revision the branch net
-  `clknet_4_9_0_clk_regs` gains 2.8 fF beside the new repeater wires and
-  its leaf buffer takes 6.0 ps more (`runs/r33_release.rst`). Four attempts are listed in
+- Clock tree: insertion and skew stay open, skew above all (run r34: SS
+  355.7 ps and 113.7 ps on the base, 357.9 ps and 111.0 ps on the ECO
+  revision, limits 350 and 80). In run r33's ECO revision the branch net
+  `clknet_4_9_0_clk_regs` gained 2.8 fF beside the new repeater wires and
+  its leaf buffer took 6.0 ps more (`runs/r33_release.rst`). Four attempts are listed in
   row `clock_tree`; the last (run r30) put `clk` on the north edge and the
   gates at the leaf level, read 315.3 ps and 71.1 ps at the tree stage,
   and lost the skew at the global route, where the leaf and gate nets lie
@@ -290,7 +295,7 @@ What is open in it:
   spacing of the held clock nets next to the new wires.
 - One mutant of the default draw survives, and no test can catch it: it
   inverts a check bit of the word that adds a holder to pointer 0 of a hit
-  entry, which the design never does (doc/plan.rst, Verification).
+  entry, which the design never does (the plan, Verification).
 - POISON_BUSY read as 1 and a stored state-3 entry cannot be reached from the
   ports; the reference model tests check both rules.
 - The clock-layer setting in `flow/global_route.tcl` changed no guide in
@@ -304,6 +309,15 @@ What is open in it:
   extraction of the ECO's routed wires (run r27), so the ECO's own timing
   is only known after its held route; threshold swaps closed the gap there
   (149 cells to SLVT).
-- The ECO's plan figures against run r27: the 511 ps wire budget holds
-  (410.3 ps), a repeated 300 um costs up to 292.6 ps against about 250,
-  and only 77 of the 373 repeaters stand in the reserved channels.
+- The ECO's plan figures against run r34: the 511 ps wire budget holds
+  (411.1 ps), a repeated 300 um costs up to 285.5 ps against about 250,
+  and only 76 of the 364 repeaters stand in the reserved channels.
+- A set whose holder list was lost stays lost until the sweep after the
+  next core reset, because the block cannot know when the last replica of
+  the lost line is gone: every write miss in it broadcasts INVALIDATE, and
+  every new entry in it starts overflowed (interface, Home directory
+  behaviour).
+- The reference model writes each directory way on its own. It does not
+  model that a write of way `WAY` XOR 1 in the bypass slots rewrites the
+  macro word as meant and removes an injected error, which the interface
+  states (Registers, INJECT); no model test covers that case.
