@@ -61,7 +61,7 @@ open.
      - medium
      - A double-bit error freed the way, so the next WRITE to the lost line missed and took the fast path while replicas still existed.
      - The way is rewritten as poisoned and the set is lost. A miss in a lost set acts as a hit on an overflowed entry, so a WRITE invalidates every other slice and a new entry starts overflowed. Entry bit 56 keeps the set lost after ``POISON_CLEAR`` empties the way, until the sweep after the next core reset (interface, Home directory behaviour and Registers).
-     - ``ecc`` (double error in an entry with holders, then a WRITE to its line after the bypass window expects a broadcast INVALIDATE; the bypass carries the entry as meant for two slots)
+     - ``ecc`` (double error in an entry with holders, then a WRITE to its line after the bypass window expects a broadcast INVALIDATE; the bypass carries the entry as meant for two slots; after ``POISON_CLEAR``, a WRITE of the lost line and of a new entry of it still invalidates every other slice and waits for every ack, also where the clear's own read found the error)
    * - DR8
      - medium
      - Registers behind clock gates saw no clock during the synchronous reset, so PWT and buffer valid bits kept their power-up values and a phantom entry could be granted.

@@ -826,13 +826,13 @@ netlists. Its runs take under 40 s together, under a watchdog.
    * - ``pwt``
      - PWT full, several writes to one held line with LLC stalls, a write that links as its predecessor is granted, a replica read behind a granted write, acks that must be dropped.
    * - ``ecc``
-     - Single and double errors by injection in every bit and way, write-back, counters and log, poisoned sets, poison clear, and two errors found by one read, where ``ECC_LOG`` keeps the lower way and a double ahead of a single.
+     - Single and double errors by injection in every bit and way, write-back, counters and log, poisoned sets, poison clear, and two errors found by one read, where ``ECC_LOG`` keeps the lower way and a double ahead of a single. Then, from a core reset, lost sets after ``POISON_CLEAR``, including a clear whose own read finds the error: writes of the lost line still invalidate every other slice and wait for the acks.
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic and in each register handshake phase, old acks after the reset, an access in the first cycle after the sweep.
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone in each handshake phase during core traffic, an access in the first ``cfg_clk`` cycle after.
    * - ``regs``
-     - The register map: reset values, access types, unlisted addresses, sticky bits, counter clear, and the saturation of ``ACK_DROP_COUNT`` over 65,537 dropped acks.
+     - The register map: reset values, access types, unlisted addresses, sticky bits, counter clear, and the saturation of ``ACK_DROP_COUNT`` over 65,537 dropped acks. Then, from a core reset, an ``INJECT`` write racing the request that takes the old arming, at offsets of 0 to 39 cycles after ``cfg_req`` rises, in the directory and the replica tag bank.
    * - ``backpressure``
      - ``llc_ready`` low for long stretches, credits withheld or fewer than 4, with no flit or command lost or repeated.
    * - ``rtb``

@@ -49,6 +49,7 @@ bit [71:0] llc_previous_data = '0;
 longint    llc_first_cycle = 0;
 bit        llc_hold_after_grant = 0;
 bit [39:0] llc_hold_line = '0;
+llc_seen_t write_grants [$];                  // every WRITE_GRANT taken, for checks made apart from the model
 
 // reset tracking
 bit        block_ready = 0;
@@ -240,6 +241,7 @@ function automatic void reset_bench_side();
   credit_burst = 0;
   credit_burst_done = 0;
   llc_was_waiting = 0;
+  write_grants.delete();
   reset_model();
 endfunction
 
@@ -375,6 +377,8 @@ always @(posedge clk) begin
         last_activity = now;
         if (trace)
           $display("TRACE %0d llc %s (first %0d)", now, cmd_text(llc_data), llc_first_cycle);
+        if (cmd_opcode(llc_data) == OP_WRITE_GRANT)
+          write_grants.push_back(seen);
         case (cmd_opcode(llc_data))
           OP_WRITE_GRANT, OP_RECALL_DONE, OP_SEND: home_llc_observed.push_back(seen);
           OP_INSTALL, OP_DROP, OP_DENIED: begin

@@ -911,12 +911,12 @@ task automatic test_ecc();
   wait_idle("miss in a poisoned set");
   check_registers("double error");
 
-  // poison cleared, then the set behaves normally
+  // poison cleared, and the set stays lost
   poison_clear(122, 0);
   read_request(other_slice(5), home_line(122, 3));
   wait_idle("entry after the clear");
   write_request(other_slice(9), home_line(122, 3));
-  wait_idle("unicast after the clear");
+  wait_idle("broadcast after the clear");
   read_request(other_slice(6), home_line(122, 4));
   wait_idle("valid entry");
   poison_clear(122, way_of(home_line(122, 4)));
@@ -1065,6 +1065,131 @@ task automatic two_errors(int set, int bit_first, bit second_double, int bit_sec
   write_request(other_slice(9), home_line(set, 0));
   write_request(other_slice(9), home_line(set, 2));
   wait_idle("writes to the corrected entries");
+endtask
+
+// LOST HOLDER LISTS
+// These checks read the ports and registers alone, so they do not lean on the model's own view of a lost set.
+function automatic int invalidate_since(bit [39:0] line, longint since);
+  foreach (invalidates[i])
+    if (invalidates[i].line == line && invalidates[i].seen >= since)
+      return i;
+  return -1;
+endfunction
+
+function automatic int write_grant_since(bit [39:0] line, longint since);
+  foreach (write_grants[i])
+    if (cmd_line(write_grants[i].cmd) == line && write_grants[i].first >= since)
+      return i;
+  return -1;
+endfunction
+
+// The acks of every slice but `last` return first, and the grant must wait for that one too.
+task automatic broadcast_write(bit [5:0] writer, bit [39:0] line, bit [5:0] last, string what);
+  longint since;
+  int     id;
+  int     grant;
+  since = current_cycle;
+  hold_lines.push_back(line);
+  write_request(writer, line);
+  id = -1;
+  while (id < 0 && current_cycle - since < 200) begin
+    tick(1);
+    id = invalidate_since(line, since);
+  end
+
+  // checked before the model can stall on a wrong outcome
+  grant = write_grant_since(line, since);
+  if (id < 0 && grant >= 0) begin
+    fail($sformatf("%s: WRITE %h granted in cycle %0d with no INVALIDATE (every slice but %0d expected)", what,
+                   line, write_grants[grant].first, slice_id));
+  end else if (id < 0) begin
+    fail($sformatf("%s: WRITE %h sent no INVALIDATE (every slice but %0d expected)", what, line, slice_id));
+  end else begin
+    if (invalidates[id].mask != ~one_hot(slice_id))
+      fail($sformatf("%s: INVALIDATE %h names %h, expected every slice but %0d", what, line, invalidates[id].mask,
+                     slice_id));
+    for (int s = 0; s < 64; s++)
+      if (s != int'(last))
+        release_acks(line, s);
+    tick(60);
+    if (write_grant_since(line, since) >= 0)
+      fail($sformatf("%s: WRITE_GRANT %h left with the INV_ACK of slice %0d outstanding", what, line, last));
+  end
+  release_acks(line, -1);
+  wait_idle(what);
+
+  grant = write_grant_since(line, since);
+  if (id >= 0 && grant < 0)
+    fail($sformatf("%s: no WRITE_GRANT %h", what, line));
+  else if (id >= 0 && (invalidates[id].remaining > 0 || write_grants[grant].first <= invalidates[id].last_ack))
+    fail($sformatf("%s: WRITE_GRANT %h in cycle %0d, before the last INV_ACK in cycle %0d", what, line,
+                   write_grants[grant].first, invalidates[id].last_ack));
+endtask
+
+// Way 0 of the line's set takes two holders, the second stored with two flipped bits, and then a WRITE of
+// another line of the set reads the double error.
+task automatic lose_holders(bit [39:0] line, bit [5:0] first, bit [5:0] second, string what);
+  bit [39:0] missing;
+  missing = {line[39:15] ^ 25'h1000001, line[14:0]};
+  reg_write(REG_ECC_DOUBLE, 32'd0);
+  read_request(first, line);
+  wait_idle({what, ": first holder"});
+  if (way_of(line) != 0)
+    fail($sformatf("bench: %h allocated in way %0d, not way 0", line, way_of(line)));
+  inject(1, 3, 40, 0, 0);
+  read_request(second, line);
+  wait_idle({what, ": second holder"});
+  reg_expect(REG_INJECT, 32'h1, 32'h0, {what, ": INJECT ARM after the second holder"});
+  broadcast_write(6'd9, missing, 6'd62, {what, ": WRITE that reads the double error"});
+  reg_expect(REG_ECC_DOUBLE, 32'hffff, 32'd1, {what, ": ECC_DOUBLE_COUNT"});
+endtask
+
+task automatic test_poison_lost();
+  bit [39:0] line;
+  ack_delay_min = 0;
+  ack_delay_max = 4;
+
+  // after the clear a WRITE of the lost line still broadcasts
+  configure(6'd21, 1);
+  line = 40'h49a0e2b6d5;
+  lose_holders(line, 6'd41, 6'd7, "lost set 219");
+  poison_clear(219, 0);
+  broadcast_write(6'd9, line, 6'd41, "lost line after the clear");
+
+  // a new entry after the clear starts overflowed
+  read_request(6'd33, line);
+  wait_idle("new entry after the clear");
+  broadcast_write(6'd10, line, 6'd33, "new entry after the clear");
+  read_request(6'd34, line);
+  read_request(6'd35, line);
+  wait_idle("two readers after the clear");
+  broadcast_write(6'd11, line, 6'd35, "two readers after the clear");
+  end_test("poison_lost, set 219");
+
+  start_run();
+  configure(6'd44, 1);
+  line = 40'h39d4eb7cec;
+  lose_holders(line, 6'd3, 6'd50, "lost set 499");
+  poison_clear(499, 0);
+  read_request(6'd24, line);
+  wait_idle("new entry after the clear");
+  broadcast_write(6'd9, line, 6'd24, "new entry after the clear");
+
+  // the clear slot itself finds the double error
+  line = home_line(300, 1);
+  reg_write(REG_ECC_DOUBLE, 32'd0);
+  read_request(6'd5, line);
+  wait_idle("first holder");
+  inject(1, 3, 40, 0, 0);
+  read_request(6'd6, line);
+  wait_idle("second holder");
+  poison_clear(300, 0);
+  reg_expect(REG_ECC_DOUBLE, 32'hffff, 32'd1, "double error found by the clear slot: ECC_DOUBLE_COUNT");
+  broadcast_write(6'd9, line, 6'd6, "lost line after a clear that found the error");
+  read_request(6'd7, line);
+  wait_idle("new entry after the clear");
+  broadcast_write(6'd9, line, 6'd7, "new entry after a clear that found the error");
+  end_test("poison_lost");
 endtask
 
 // CORE RESET ALONE
@@ -1404,6 +1529,155 @@ task automatic cfg_access_write(bit [7:0] address, bit [31:0] data);
   cfg_finish(ticket, unused, abandoned);
 endtask
 
+// INJECT WRITE AGAINST THE DONE PULSE
+// A second INJECT write goes in while a request takes the first arming, at every offset from the rise of
+// cfg_req. The model takes no part in the race and is told the outcome that INJECT shows, once it is checked.
+typedef struct {
+  int took_old;
+  int took_new;
+  int single;
+  int double;
+  int tag_parity;
+} race_tally_t;
+
+task automatic race_check_inject(bit [31:0] second, string what, inout race_tally_t tally, output bit [31:0] data);
+  bit took_old;
+  reg_read(REG_INJECT, data);
+  took_old = data[0];
+  if (data[17:1] !== second[17:1])
+    fail($sformatf("%s: INJECT reads %h, its fields not the new ones of %h", what, data, second));
+  if (took_old)
+    tally.took_old++;
+  else
+    tally.took_new++;
+  model_register_write(REG_INJECT, took_old ? second : second & ~32'd1);
+endtask
+
+// The count is taken as read afterwards, so that one wrong offset gives its own errors alone.
+task automatic race_count(bit [7:0] address, inout int count, input bit [31:0] inject_value, input string what);
+  bit [31:0] data;
+  int        increment;
+  reg_read(address, data);
+  increment = address == REG_ECC_DOUBLE ? int'(!inject_value[0]) : int'(inject_value[0]);
+  if (data[15:0] !== 16'(count + increment))
+    fail($sformatf("%s: INJECT read %h, so the %s arming was used, and register %h counts %0d errors, expected %0d",
+                   what, inject_value, inject_value[0] ? "old" : "new", address, int'(data[15:0]) - count,
+                   increment));
+  count = int'(data[15:0]);
+endtask
+
+// The pipelines decide every other cycle, so the write can meet a decision only if it reaches the core in such
+// a cycle, which the cfg_clk edge that starts the access sets. Two cfg_clk cycles take 17 core cycles and a
+// little more, so an edge two after another falls in a core cycle of the other parity. Each pass of a sweep
+// starts its writes on edges of one parity, and one of the two passes meets the decisions.
+task automatic post_inject_on_parity(bit edge_parity, bit [31:0] value, output int ticket);
+  bit earlier_parity;
+  forever begin
+    @(posedge cfg_clk);
+    earlier_parity = current_cycle[0];
+    @(posedge cfg_clk);
+    if (earlier_parity != edge_parity)
+      break;
+  end
+  @(negedge cfg_clk);
+  ticket = cfg_post(1, REG_INJECT, value, random_range(0, 5));
+endtask
+
+task automatic race_directory(bit edge_parity, int offset, inout race_tally_t tally);
+  bit [39:0] line;
+  bit [31:0] second;
+  bit [31:0] unused;
+  bit        abandoned;
+  bit [31:0] inject_value;
+  int        ticket;
+  int        set;
+  string     what;
+  set = 260 + 40 * edge_parity + offset;
+  line = home_line(set, 1);
+  second = {14'd0, 1'b0, 3'd0, 6'd47, 6'd11, 1'b1, 1'b1};
+  what = $sformatf("directory race, edge parity %0d, offset %0d", edge_parity, offset);
+
+  read_request(other_slice(1), line);
+  wait_idle("holder in way 0");
+  inject(0, 5, 0, 0, 0);
+  inject_armed = 0;
+  post_inject_on_parity(edge_parity, second, ticket);
+  wait (cfg_req);
+  tick(offset);
+  read_request(other_slice(2), line, current_cycle);
+  cfg_finish(ticket, unused, abandoned);
+  wait_idle("second holder");
+  race_check_inject(second, what, tally, inject_value);
+  directory[set][0].error = inject_value[0] ? 2'd1 : 2'd2;
+
+  // A REPLICA_READ of a new line reads way 0 and gets the same answers for either error, so a wrong outcome
+  // shows in the counts and cannot stall the model.
+  tick(10);
+  read_request(other_slice(3), home_line(set, 2));
+  wait_idle("read of the race set");
+  race_count(REG_ECC_SINGLE, tally.single, inject_value, {what, ", ECC_SINGLE_COUNT"});
+  race_count(REG_ECC_DOUBLE, tally.double, inject_value, {what, ", ECC_DOUBLE_COUNT"});
+  if (inject_value[0])
+    reg_write(REG_INJECT, 32'd0);
+endtask
+
+task automatic race_replica(bit edge_parity, int offset, inout race_tally_t tally);
+  bit [39:0] line;
+  bit [31:0] second;
+  bit [31:0] unused;
+  bit        abandoned;
+  bit [31:0] inject_value;
+  int        ticket;
+  int        set;
+  string     what;
+  set = 600 + 40 * edge_parity + offset;
+  line = remote_line(set, 1);
+  second = {14'd0, 1'b1, 3'd0, 6'd27, 6'd11, 1'b1, 1'b1};
+  what = $sformatf("replica tag race, edge parity %0d, offset %0d", edge_parity, offset);
+
+  queue_forward(TYPE_GRANT, line, 8'h70, 5'd0, 0);
+  wait_idle("replica in way 0");
+  inject(0, 5, 0, 0, 1);
+  inject_armed = 0;
+  post_inject_on_parity(edge_parity, second, ticket);
+  wait (cfg_req);
+  tick(offset);
+  queue_forward(TYPE_GRANT, line, 8'h71, 5'd0, current_cycle);
+  cfg_finish(ticket, unused, abandoned);
+  wait_idle("replica granted again");
+  race_check_inject(second, what, tally, inject_value);
+  replica_tags[set][0] ^= inject_value[0] ? 32'h20 : 32'h08000800;
+
+  // a grant of another line reads both ways
+  queue_forward(TYPE_GRANT, remote_line(set, 2), 8'h72, 5'd0, 0);
+  wait_idle("grant into the race set");
+  race_count(REG_RTB_PARITY, tally.tag_parity, inject_value, {what, ", RTB_PARITY_COUNT"});
+  if (inject_value[0])
+    reg_write(REG_INJECT, 32'd0);
+endtask
+
+task automatic test_inject_race();
+  race_tally_t directory_tally;
+  race_tally_t replica_tally;
+  directory_tally = '{0, 0, 0, 0, 0};
+  replica_tally = '{0, 0, 0, 0, 0};
+  reg_write(REG_ECC_SINGLE, 32'd0);
+  reg_write(REG_ECC_DOUBLE, 32'd0);
+  reg_write(REG_RTB_PARITY, 32'd0);
+  for (int edge_parity = 0; edge_parity < 2; edge_parity++)
+    for (int offset = 0; offset < 40; offset++)
+      race_directory(edge_parity[0], offset, directory_tally);
+  for (int edge_parity = 0; edge_parity < 2; edge_parity++)
+    for (int offset = 0; offset < 40; offset++)
+      race_replica(edge_parity[0], offset, replica_tally);
+  note($sformatf("INJECT race: directory took the old arming %0d times and the new %0d, replica tag bank %0d and %0d",
+                 directory_tally.took_old, directory_tally.took_new, replica_tally.took_old, replica_tally.took_new));
+  if (directory_tally.took_old == 0 || directory_tally.took_new == 0 || replica_tally.took_old == 0 ||
+      replica_tally.took_new == 0)
+    fail("bench: an offset sweep did not straddle the INJECT write");
+  end_test("inject_race");
+endtask
+
 // BACK-PRESSURE
 task automatic test_backpressure();
   bit [39:0] line;
@@ -1556,28 +1830,39 @@ task automatic test_rtb();
 endtask
 
 // TEST SELECTION
+// A run holds one or more tests, each from its own reset, because the bench is held to twelve runs.
 task automatic run_test();
+  string tests [$];
+  case (test_name)
+    "ecc": tests = '{"ecc", "poison_lost"};
+    "regs": tests = '{"regs", "inject_race"};
+    default: tests = '{test_name};
+  endcase
   case (test_name)
     "backpressure": begin
       outbound_initial = '{4, 4};
     end
     default: ;
   endcase
-  start_run();
-  case (test_name)
-    "workload": test_workload();
-    "latency": test_latency();
-    "bypass": test_bypass();
-    "overflow": test_overflow();
-    "eviction": test_eviction();
-    "pwt": test_pwt();
-    "ecc": test_ecc();
-    "reset_core": test_reset_core();
-    "reset_cfg": test_reset_cfg();
-    "regs": test_regs();
-    "backpressure": test_backpressure();
-    "rtb": test_rtb();
-    default: fail($sformatf("unknown test %s", test_name));
-  endcase
+  foreach (tests[i]) begin
+    start_run();
+    case (tests[i])
+      "workload": test_workload();
+      "latency": test_latency();
+      "bypass": test_bypass();
+      "overflow": test_overflow();
+      "eviction": test_eviction();
+      "pwt": test_pwt();
+      "ecc": test_ecc();
+      "poison_lost": test_poison_lost();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "regs": test_regs();
+      "inject_race": test_inject_race();
+      "backpressure": test_backpressure();
+      "rtb": test_rtb();
+      default: fail($sformatf("unknown test %s", tests[i]));
+    endcase
+  end
   finish_run();
 endtask
