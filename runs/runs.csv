@@ -32,3 +32,4 @@ r30,2026-12-22,"make signoff RECORD=1 NUM_CORES=14 from an empty build directory
 r31,2026-12-23,"commits cb9c75f to b06d50c in r30's build directory: finish stage and ECO revision again, earlier stages r30's by their stamps","ECO stage's repeaters on 2 slow signal nets, llc_ready's chain of BUFx6f SLVT: rdir SIGNOFF PASS (30), rdir_eco SIGNOFF PASS (31), --release passes on both at b06d50c; clock check still missed (SS 349.8 / 113.8 ps, ECO 351.5 / 115.2)",0.007075 / 0.007079 (sign-off),,0.009903 / 0.009631 (sign-off),,0 (sign-off),8128.2 / 8166.6,54300 / 54675
 r32,2026-12-23,"make signoff RECORD=1 NUM_CORES=14 at b06d50c in a clean clone from an empty build directory; two starts (the first stopped for want of memory in the ECO stage), ECO revision stopped by hand","placement byte for byte r30's; tree stage's hold repair 1,824 buffers against 1,822, layouts part from there; rdir SIGNOFF FAIL on rebuilt only (Liberty views differ from r31's committed ones); clock check SS 349.0 / 112.1 ps; no ECO revision",0.009919 (sign-off),,0.014372 (sign-off),,0 (sign-off),8131.7,54328
 r33,2026-12-23,"make signoff RECORD=1 NUM_CORES=14 at e242c5a in a clean clone from an empty build directory; one start, 2 h 39 min","release 1.0: tree stage from the placement alone (scan restitch traces the chains, d669467); every base stage byte for byte r32's; rdir SIGNOFF PASS (29), rdir_eco SIGNOFF PASS (30), rebuilt passes on both; clock check SS 349.0 / 112.1 ps, ECO 355.3 / 117.7",0.009919 / 0.010232 (sign-off),,0.014372 / 0.010802 (sign-off),,0 (sign-off),8131.7 / 8170.2,54328 / 54703
+r34,2026-12-23,"RTL with the lost-set mark and the INJECT hand-off (de6f5a3, 1a43815), flow from an empty build directory at 14 threads; ECO revision at 913dcbd after two stops on GRT-0703","both revisions laid out again: rdir SIGNOFF PASS (29), rdir_eco SIGNOFF PASS (30), rebuilt passes on both; clock check SS 355.7 / 113.7 ps, ECO 357.9 / 111.0; ECO hold 1.0 ps short of the tile margin",0.00697 / 0.010785 (sign-off),,0.011979 / 0.008998 (sign-off),0,0 (sign-off),8103.8 / 8141.1,54209 / 54572
