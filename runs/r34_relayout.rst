@@ -128,8 +128,15 @@ hold buffers on the path are already at the regular threshold, the slowest
 twin, so the swap step found no cell to try (``ECO hold round 0: 3 paths
 within 10.0 ps, 0 cells tried``).
 
-Not run
--------
 
-``signoff run --release`` was not run on these layouts. CI's run at the
-landing commit is in the run table.
+Sign-off again with the new tests
+---------------------------------
+
+The bench runs of the sign-off above ran while the tests of the two
+defects were still being written. Once they landed (commit c719b65),
+``signoff run --record`` ran again on both revisions at commit d20bcd2,
+00:17 to 00:36, on the same layouts: ``SIGNOFF PASS rdir: 29 passed`` and
+``SIGNOFF PASS rdir_eco: 30 passed``, with the same figures, mutants 29 of
+30 and 20 of 20 control, and coverage 100% of lines and 99.75% of
+branches. CI (``.ci/run`` in a clean clone, empty HOME) passed at that
+commit in 18 min 18 s, beside those two runs.

@@ -317,6 +317,16 @@ What is open:
   the lost line is gone: every write miss in it broadcasts INVALIDATE, and
   every new entry in it starts overflowed (interface, Home directory
   behaviour).
+- The testbench's `overflow` run rewrites `SLICE_ID` while the directory
+  holds entries, which the interface now forbids (Registers, CONTROL). It
+  passes and is kept as it is.
+- The `inject_race` part of the `regs` run steers its INJECT write onto
+  `cfg_clk` edges of both core-cycle parities, which reaches the deciding
+  cycle only at the rated clocks. On the mended RTL a hit shows as either
+  documented outcome, so the run checks that both were seen (directory: old
+  arming 29 times and new 51; replica tag bank: 30 and 50), not that the
+  race itself was hit. It sends one request per offset, so the request
+  right behind the one that takes the old arming is not checked there.
 - The reference model writes each directory way on its own. It does not
   model that a write of way `WAY` XOR 1 in the bypass slots rewrites the
   macro word as meant and removes an injected error, which the interface
