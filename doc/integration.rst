@@ -143,9 +143,10 @@ fakeram_256x128 and 1.8 mW per fakeram_256x64, 31.2 mW in all.
 
 The M8 and M9 straps are 1.6 um wide at a 5.4 um pitch, VDD and VSS
 alternating. Fed at the bumps' 16 um pads over those straps, the block drops
-0.92% on VDD and 1.09% (7.65 mV) on VSS at its sign-off power of 74.5 mW (run r34). The ECO revision
-keeps the grid, the bump feed points and the macro power, and adds
-364 small buffers (run r34: 0.92% on VDD and 1.09% on VSS at 74.7 mW).
+0.92% on VDD and 1.09% (7.65 mV) on VSS at its sign-off power of 74.5 mW
+(run r34). The ECO revision keeps the grid, the bump feed points and the
+macro power, and adds 364 small buffers (run r34: 0.92% on VDD and 1.09% on
+VSS at 74.7 mW).
 
 ECO revision
 ------------
