@@ -140,3 +140,7 @@ defects were still being written. Once they landed (commit c719b65),
 30 and 20 of 20 control, and coverage 100% of lines and 99.75% of
 branches. CI (``.ci/run`` in a clean clone, empty HOME) passed at that
 commit in 18 min 18 s, beside those two runs.
+
+``signoff run --release`` at commit 5e606d2, 00:37 to 00:55, on the same
+layouts: ``SIGNOFF PASS rdir: 30 passed`` and ``SIGNOFF PASS rdir_eco: 31
+passed``.

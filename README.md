@@ -225,8 +225,10 @@ of the old arming could lose its ARM. It is superseded.
 The mended design was laid out in run r34, in this checkout's build
 directory, which was empty at its start. The ECO script changed during the
 run (commit `913dcbd`), and the views were committed after it, so no single
-`make signoff` from a clean clone has built this commit yet, and `signoff
-run --release` has not been run on it.
+`make signoff` from a clean clone has built this commit yet. On run r34's
+layouts, `signoff run signoff/rdir.toml --release` (30 checks) and
+`signoff run signoff/rdir_eco.toml --release` (31 checks) pass at commit
+`5e606d2`.
 
 What is open:
 
